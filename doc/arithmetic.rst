@@ -30,7 +30,7 @@ Reciprocal
 
 One reciprocal rule serves the warp (1/Z') and the weight (1/(5+q)). A table of
 128 entries gives a first estimate, and one Newton-Raphson step refines it to
-about 16 bits.
+a relative error below 3.4e-5 (about 15 bits).
 
 .. code-block:: python
 
@@ -46,7 +46,8 @@ about 16 bits.
 
 For example ``recip(1280)`` gives p = 10 and y1 = 52,428, so 1/1280 is taken as
 52,428 / 2^26. The table entries lie between 32,832 and 65,280, and y1 never
-exceeds 65,536, so y1 is a 17-bit unsigned value.
+exceeds 65,536, so y1 is carried as a 17-bit unsigned value (its largest value
+is in fact 65,535).
 
 Settings and pose
 -----------------
@@ -141,7 +142,9 @@ gives the pass (section Scales).
    w = min(asr((5 * y1) << 8, p), 65536)                       # 5w/7 in 2^-16
 
 ``w`` is the t-distribution weight 7/(5 + q) carried as 5w/7, an unsigned value
-in (0, 65,536]. The scale pass adds, for each valid pixel:
+in (0, 65,535]. The clamp at 65,536 never acts, because den = 1280 gives the
+largest value, 65,535. The weighted rows therefore never reach the 16-bit
+limit either, and their saturation is kept only as a guard. The scale pass adds, for each valid pixel:
 
 .. code-block:: python
 

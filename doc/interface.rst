@@ -178,8 +178,14 @@ Beats 0 to 27 carry the 56-bit two's complement sums sign-extended to 64 bits.
 Beats 28 to 30 are zero-extended. The arithmetic that forms them is specified in
 the plan, section Arithmetic.
 
-Beat 31 holds the level in bits 1:0, the iteration in bits 7:4, and bit 8 is
-high on the last frame of the alignment.
+Beat 31 holds the level in bits 1:0, the iteration in bits 7:4 (counted from 0
+at each level), and bit 8 is high on the last frame of the alignment.
+
+The solver solves H dx = -b for the step dx, with translation in mm and
+rotation in units of 2^-10 rad, and applies it to the pose in target camera
+coordinates. Only the upper triangle of H is sent. The intensity and depth rows
+enter the sums with the same pixel weight, so their balance is set by their
+units (2^-7 intensity and 0.25 mm).
 
 Register ring
 -------------
@@ -233,7 +239,8 @@ Address    Name           Access  Content
 =========  =============  ======  ========================================================
 
 Level l is 0 to 3, so the level blocks are at 0x10, 0x20, 0x30 and 0x40. An
-iterations value above 8 is taken as 8.
+iterations value above 8 (the whole 16-bit word, so 0x0012 too) is stored and
+read back as 8.
 
 Status register
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,34 @@
+include = "signoff/rgbd_odometry.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rgbd_odometry/1_synth.v"
+odb = "build/rgbd_odometry/final.odb"
+gds = "build/rgbd_odometry/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Resets and crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pin and pass only through reset_sync"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
