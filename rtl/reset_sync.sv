@@ -1,0 +1,25 @@
+// Reset synchronizer, asynchronous assert and release on the second edge
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  // These are the only flops of the design with an asynchronous reset, and
+  // the flow keeps them, like every sync_* flop, out of the scan chains.
+  logic sync_stage1;
+  logic sync_stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= 1'b1;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign rst_n_out = sync_stage2;
+
+endmodule
