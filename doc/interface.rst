@@ -211,7 +211,13 @@ unchanged. A word without ``ring_in_valid`` is a gap and leaves a gap, and a
 data word is the next valid word after its header.
 
 A write to a read-only address, or to an address that the table does not list,
-changes nothing. A read of an unlisted address returns zero.
+changes nothing. A read of an unlisted address returns zero, and so does a read
+of ``control``. A header with operation 0 is still followed by a data word, and
+both go on unchanged. A rejected write's response carries the old value.
+
+The ring has no framing of its own: after a ring reset the first valid word is
+taken as a header, so the whole ring is expected to share ``ring_rst_n``.
+``ring_out_data`` is undefined while ``ring_out_valid`` is low.
 
 =========  =============  ======  ========================================================
 Address    Name           Access  Content
@@ -272,7 +278,10 @@ and acknowledges. A commit requested during an alignment therefore waits for
 that alignment to end, up to about 9.8 ms.
 
 While ``commit_pending`` is set a write to any RW register is dropped and sets
-``write_rejected``, and a second commit request is ignored. Software must write
+``write_rejected``, and a second commit request is ignored without setting it.
+``commit_count`` counts in the ring domain, when the acknowledge arrives, and a
+ring reset clears it. The status copy is refreshed continuously, about every
+50 to 70 ns, and a ring reset zeroes it until the next sample. Software must write
 settings and request a commit only while ``commit_pending`` is clear, and
 should check ``write_rejected`` after its writes.
 
