@@ -17,7 +17,7 @@ timing, slow       ``build/views/rgbd_odometry_ss.lib``           ``make views``
 timing, fast       ``build/views/rgbd_odometry_ff.lib``           ``make views``
 netlist            ``build/views/rgbd_odometry.v``                ``make views``
 parasitics         ``build/views/rgbd_odometry_*.spef``           ``make views``
-constraints        ``constraints/func.sdc``, ``constraints/shift.sdc``  committed
+constraints        ``constraints/func.sdc`` and ``shift.sdc``     committed
 =================  =============================================  ===================
 
 Each timing view is written in an OpenROAD session of its own with one corner
@@ -51,14 +51,14 @@ The budgets count from the mean clock arrival at the block's registers, so the
 chip top must deliver ``clk`` to the block's pin with the latency that the
 timing views state.
 
-===========================  ===========  ============  ================
-Interface                    Input delay  Output delay  Clock
-===========================  ===========  ============  ================
-reference and target streams 350 ps       350 ps        ``clk``
-pose and sums ports          400 ps       400 ps        ``clk``
-register ring                4 ns         4 ns          ``ring_clk``
-scan                         4 ns         4 ns          shift mode, 10 ns
-===========================  ===========  ============  ================
+=============================  ===========  ============  =================
+Interface                      Input delay  Output delay  Clock
+=============================  ===========  ============  =================
+reference and target streams   350 ps       350 ps        ``clk``
+pose and sums ports            400 ps       400 ps        ``clk``
+register ring                  4 ns         4 ns          ``ring_clk``
+scan                           4 ns         4 ns          shift mode, 10 ns
+=============================  ===========  ============  =================
 
 The block's inputs must be driven no weaker than ``BUFx2_ASAP7_75t_L``
 (``BUFx4_ASAP7_75t_L`` for the clocks) and its outputs see at most 4 fF.

@@ -162,17 +162,17 @@ Sums port
 After each accumulate pass the engine sends one sums frame of 32 beats.
 ``sums_last`` is high on beat 31.
 
-=======  ===================================================================
-Beat     Content
-=======  ===================================================================
-0 to 20  normal matrix H, upper triangle, row-major: H00, H01 .. H05, H11 .. H55
-21 to 26 right-hand side b0 to b5
-27       weighted error
-28       valid pixel count of the pass, unsigned
-29       intensity scale s_I used by the pass, unsigned 32 bits
-30       depth scale s_Z used by the pass, unsigned 32 bits
-31       frame status (below)
-=======  ===================================================================
+========  ===================================================================
+Beat      Content
+========  ===================================================================
+0 to 20   normal matrix H, upper triangle, row-major: H00, H01 .. H05, H11 .. H55
+21 to 26  right-hand side b0 to b5
+27        weighted error
+28        valid pixel count of the pass, unsigned
+29        intensity scale s_I used by the pass, unsigned 32 bits
+30        depth scale s_Z used by the pass, unsigned 32 bits
+31        frame status (below)
+========  ===================================================================
 
 Beats 0 to 27 carry the 56-bit two's complement sums sign-extended to 64 bits.
 Beats 28 to 30 are zero-extended. The arithmetic that forms them is specified in

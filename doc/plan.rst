@@ -113,14 +113,14 @@ pixel is stored as 24 bits (intensity and depth), four groups pack into three
 words at 32-bit offsets, and each stored row starts on a word. A sample reads
 one or two words from each bank, in two of its slot's cycles at most.
 
-=========  ====================  =========  ============  ===============
-Level      words a bank a row    rows held  rows a parity words a bank
-=========  ====================  =========  ============  ===============
-L3 40x30   4 (3.75)              all 30     15            60
-L2 80x60   8 (7.5)               all 60     30            240
-L1 160x120 15                    band 51    ring of 26    390
-L0 320x240 30                    band 25    ring of 13    390
-=========  ====================  =========  ============  ===============
+===========  ==================  =========  =============  ============
+Level        words a bank a row  rows held  rows a parity  words a bank
+===========  ==================  =========  =============  ============
+L3 40x30     4 (3.75)            all 30     15             60
+L2 80x60     8 (7.5)             all 60     30             240
+L1 160x120   15                  band 51    ring of 26     390
+L0 320x240   30                  band 25    ring of 13     390
+===========  ==================  =========  =============  ============
 
 At L0 the band of reference row y holds target rows y-12 to y+12 (y-25 to y+25
 at L1). Each parity's ring holds its rows of the band and the next row, so

@@ -147,46 +147,43 @@ module band_writer (
   // to the write register, which holds it until the store grants the write.
   // A row ends with no part left at L1 and L0. At L3 and L2 its last parts are
   // flushed, with zeros above them, before the next row's first beat is taken,
-  // so the two banks of a column-group parity never hold parts at once.
-  logic [1:0][1:0]  parts;
-  logic [1:0][95:0] partial;
-  logic [3:0]       flush;
-  logic             flushing;
-  logic [1:0]       flush_bank;
-  logic             head_valid;
-  logic             head_column;
-  logic [1:0]       head_parts;
-  logic [95:0]      head_partial;
-  logic [95:0]      flush_partial;
-  logic [127:0]     merged_word;
-  logic [95:0]      left_over;
-  logic [127:0]     write_word;
-  logic [1:0]       write_bank;
-  logic             write_valid;
-  logic             write_free;
-  logic             take;
-  logic             flush_move;
-  logic [3:0][8:0]  band_words;
+  // so the two banks of a column-group parity never hold parts at once. Every
+  // row has an even number of beats, so the parities alternate from beat to
+  // beat, and the word in progress swaps between the next and the other slot
+  // at each beat. A flush is always for the other slot.
+  logic [1:0]      parts_next;
+  logic [1:0]      parts_other;
+  logic [95:0]     partial_next;
+  logic [95:0]     partial_other;
+  logic [3:0]      flush;
+  logic            flushing;
+  logic [1:0]      flush_bank;
+  logic            head_valid;
+  logic [127:0]    merged_word;
+  logic [95:0]     left_over;
+  logic [127:0]    write_word;
+  logic [1:0]      write_bank;
+  logic            write_valid;
+  logic            write_free;
+  logic            take;
+  logic            flush_move;
+  logic [3:0][8:0] band_words;
 
   assign flushing = |flush;
   assign flush_bank = {flush[3] || flush[2], flush[3] || flush[1]};
   assign head_valid = (buffer_count != 2'd0) && !flushing;
-  assign head_column = head.bank[0];
-  assign head_parts = parts[head_column];
-  assign head_partial = partial[head_column];
-  assign flush_partial = partial[flush_bank[0]];
   assign write_free = !write_valid || wr_ack[write_bank];
-  assign take = head_valid && ((head_parts == 2'd0) || write_free);
+  assign take = head_valid && ((parts_next == 2'd0) || write_free);
   assign flush_move = flushing && write_free;
   assign pop = take;
 
   always_comb begin
-    case (head_parts)
-      2'd1: merged_word = {head.pixels, head_partial[31:0]};
-      2'd2: merged_word = {head.pixels[63:0], head_partial[63:0]};
-      default: merged_word = {head.pixels[31:0], head_partial};
+    case (parts_next)
+      2'd1: merged_word = {head.pixels, partial_next[31:0]};
+      2'd2: merged_word = {head.pixels[63:0], partial_next[63:0]};
+      default: merged_word = {head.pixels[31:0], partial_next};
     endcase
-    case (head_parts)
+    case (parts_next)
       2'd0: left_over = head.pixels;
       2'd1: left_over = '0;
       2'd2: left_over = {64'b0, head.pixels[95:64]};
@@ -194,25 +191,22 @@ module band_writer (
     endcase
   end
 
-  for (genvar column = 0; column < 2; column++) begin : g_column
-    logic taken;
-    logic flushed;
-
-    assign taken = take && (head_column == 1'(column));
-    assign flushed = flush_move && (flush_bank[0] == 1'(column));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || load_start || flushed) begin
-        parts[column] <= '0;
-      end else if (taken) begin
-        parts[column] <= (parts[column] == 2'd0) ? 2'd3 : parts[column] - 2'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start) begin
+      parts_next <= '0;
+      parts_other <= '0;
+    end else if (take) begin
+      parts_next <= parts_other;
+      parts_other <= (parts_next == 2'd0) ? 2'd3 : parts_next - 2'd1;
+    end else if (flush_move) begin
+      parts_other <= '0;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (taken) begin
-        partial[column] <= left_over;
-      end
+  always_ff @(posedge clk) begin
+    if (take) begin
+      partial_next <= partial_other;
+      partial_other <= left_over;
     end
   end
 
@@ -220,7 +214,7 @@ module band_writer (
   always_ff @(posedge clk) begin
     if (!rst_n || load_start) begin
       write_valid <= 1'b0;
-    end else if (flush_move || (take && (head_parts != 2'd0))) begin
+    end else if (flush_move || (take && (parts_next != 2'd0))) begin
       write_valid <= 1'b1;
     end else if (write_free) begin
       write_valid <= 1'b0;
@@ -229,9 +223,9 @@ module band_writer (
 
   always_ff @(posedge clk) begin
     if (flush_move) begin
-      write_word <= {32'b0, flush_partial};
+      write_word <= {32'b0, partial_other};
       write_bank <= flush_bank;
-    end else if (take && (head_parts != 2'd0)) begin
+    end else if (take && (parts_next != 2'd0)) begin
       write_word <= merged_word;
       write_bank <= head.bank;
     end
@@ -250,7 +244,7 @@ module band_writer (
       end else if (flush[bank]) begin
         flush[bank] <= !flush_move;
       end else if (take && (head.bank == 2'(bank))) begin
-        flush[bank] <= head.bank_end && (head_parts != 2'd1);
+        flush[bank] <= head.bank_end && (parts_next != 2'd1);
       end
     end
 

@@ -52,10 +52,14 @@ module sample
   // as 3a + b, which keeps the remainder to a six-bit table.
   function automatic logic [8:0] row_base(input logic [1:0] pyramid_level, input logic [6:0] half_row);
     logic [5:0] folded;
+    logic [5:0] slot_l0;
+    logic [6:0] slot_l1;
     folded = 6'(half_row[6:4]) * 6'd3 + 6'(half_row[3:0]);
+    slot_l0 = folded % 6'd13;
+    slot_l1 = half_row % 7'd26;
     case (pyramid_level)
-      2'd0: return 9'((folded % 6'd13) * 9'd30);
-      2'd1: return 9'((half_row % 7'd26) * 9'd15);
+      2'd0: return 9'(slot_l0) * 9'd30;
+      2'd1: return 9'(slot_l1) * 9'd15;
       2'd2: return 9'(half_row) << 3;
       default: return 9'(half_row) << 2;
     endcase
