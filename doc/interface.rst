@@ -129,8 +129,14 @@ the image (y-25 to y+25 at L1). Before the first pixel of a pass, rows 0 to 12
 slot of row y-13 (y-26) once the last pixel of reference row y-1 has finished
 its target reads, so a write never changes a row that a pixel in flight can
 still sample. The load of a pass starts only after the last target read of the
-previous pass. ``tgt_tready`` is low while the engine waits for a slot to
-become free, and outside loads.
+previous pass, which at a band level can be before the next pose arrives.
+``tgt_tready`` is low while the engine waits for a slot to become free, and
+outside loads.
+
+The reference stream waits for the target stream in turn. The pixels of
+reference row y are issued only once target row y+12 (y+25 at L1), or the
+image's last row, has been taken, so a slow target stream delays the pass
+instead of leaving pixels to sample a slot's old row.
 
 Pose port
 ---------

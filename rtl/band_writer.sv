@@ -18,6 +18,7 @@ module band_writer (
   input  logic              row_read,
   output logic              band_ready,
   output logic              load_done,
+  output logic [7:0]        rows_taken,
   output logic              frame_error,
   output logic [3:0]        wr_req,
   output logic [3:0][8:0]   wr_addr,
@@ -74,6 +75,7 @@ module band_writer (
   assign keep_beat = accept && (taking || first_beat);
   assign row_done = beat_group == last_group;
   assign load_taken = row_done && (beat_row == last_row);
+  assign rows_taken = beat_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -33,24 +33,24 @@ module lane_multiplier #(
 
   localparam logic [WIDTH-1:0] CONSTANT = row_constant();
 
-  // The negate bit of the last digit shares the constant row when that column is free
+  // The sign bit of the last digit shares the constant row when that column is free
   localparam bit NEG_SHARES = !CONSTANT[LAST_NEG];
   localparam int ROWS = DIGITS + (NEG_SHARES ? 1 : 2) + (ADDEND_ROW ? 1 : 0);
 
-  function automatic int rows_after(input int level);
+  function automatic int rows_after(input int depth);
     int count;
     count = ROWS;
-    for (int l = 0; l < level; l++)
+    for (int l = 0; l < depth; l++)
       count = count - count / 3;
     return count;
   endfunction
 
   function automatic int tree_levels();
-    int level;
-    level = 0;
-    while (rows_after(level) > 2)
-      level++;
-    return level;
+    int depth;
+    depth = 0;
+    while (rows_after(depth) > 2)
+      depth++;
+    return depth;
   endfunction
 
   localparam int LEVELS = tree_levels();

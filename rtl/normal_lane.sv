@@ -26,10 +26,12 @@ module normal_lane
   localparam int STEPS = 2 * OWNED;
 
   // Row and column of each sum in the 7 x 7 product matrix
-  localparam int ROW_OF [28] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2, 2,
-                                 2, 3, 3, 3, 4, 4, 5, 0, 1, 2, 3, 4, 5, 6};
-  localparam int COLUMN_OF [28] = '{0, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5, 2, 3, 4,
-                                    5, 3, 4, 5, 4, 5, 5, 6, 6, 6, 6, 6, 6, 6};
+  localparam logic [0:27][2:0] ROW_OF = {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd1, 3'd1, 3'd1,
+                                         3'd1, 3'd2, 3'd2, 3'd2, 3'd2, 3'd3, 3'd3, 3'd3, 3'd4, 3'd4,
+                                         3'd5, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6};
+  localparam logic [0:27][2:0] COLUMN_OF = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd1, 3'd2, 3'd3, 3'd4,
+                                            3'd5, 3'd2, 3'd3, 3'd4, 3'd5, 3'd3, 3'd4, 3'd5, 3'd4, 3'd5,
+                                            3'd5, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6};
 
   if (OWNED == 0) begin : empty
 

@@ -220,7 +220,8 @@ module residual_weight
   logic [30:0] ti;
   logic [30:0] tz;
 
-  assign weighted_operand = pending[11] ? square_i[1] : square_z[1];
+  always_ff @(posedge clk)
+    weighted_operand <= pending[10] ? square_i[1] : square_z[1];
 
   lane_multiplier #(
     .A_WIDTH (31),

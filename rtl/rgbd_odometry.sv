@@ -134,6 +134,7 @@ module rgbd_odometry
   logic                   load_start;
   logic                   band_ready;
   logic                   load_done;
+  logic [7:0]             rows_taken;
   logic                   ref_frame_error;
   logic                   tgt_frame_error;
   logic                   acc_en;
@@ -220,6 +221,7 @@ module rgbd_odometry
     .rst_n       (core_rst_n),
     .level       (level),
     .pass_start  (pass_start),
+    .rows_taken  (rows_taken),
     .ref_tdata   (ref_tdata),
     .ref_tvalid  (ref_tvalid),
     .ref_tready  (ref_tready_core),
@@ -242,6 +244,7 @@ module rgbd_odometry
     .row_read    (row_read),
     .band_ready  (band_ready),
     .load_done   (load_done),
+    .rows_taken  (rows_taken),
     .frame_error (tgt_frame_error),
     .wr_req      (wr_req),
     .wr_addr     (wr_addr),

@@ -12,6 +12,7 @@ module stream_input
   input  logic        rst_n,
   input  logic [1:0]  level,
   input  logic        pass_start,
+  input  logic [7:0]  rows_taken,
   input  logic [63:0] ref_tdata,
   input  logic        ref_tvalid,
   output logic        ref_tready,
@@ -133,9 +134,24 @@ module stream_input
   logic       column_last;
   logic       row_last;
 
-  assign issue = (buffer_count != 2'd0) && (slot_wait == 3'd0);
   assign column_last = column == last_column;
   assign row_last = row == last_row;
+
+  // Band rows in the store
+  // At L1 and L0 a row's pixels wait until the target stream has delivered
+  // every row they may sample (v+B), because a slow target stream would
+  // otherwise leave them reading the slot's old row. The warp's latency covers
+  // the few cycles between taking a row's last beat and writing its last word.
+  logic       band_level;
+  logic [8:0] rows_needed;
+  logic [8:0] row_limit;
+  logic       band_rows_in;
+
+  assign band_level = level <= 2'd1;
+  assign rows_needed = 9'(row) + (level[0] ? 9'd26 : 9'd13);
+  assign row_limit = 9'(last_row) + 9'd1;
+  assign band_rows_in = !band_level || (9'(rows_taken) >= ((rows_needed > row_limit) ? row_limit : rows_needed));
+  assign issue = (buffer_count != 2'd0) && (slot_wait == 3'd0) && band_rows_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
