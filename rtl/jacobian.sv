@@ -150,10 +150,10 @@ module jacobian
   // Gradients in X/Z and Y/Z: intensity issued on cycle 1, depth on cycle 2
   logic signed [24:0] gradient_x_operand;
   logic signed [24:0] gradient_y_operand;
-  logic [41:0]        gradient_x_partial [2];
-  logic [41:0]        gradient_y_partial [2];
-  logic [41:0]        gradient_x_pair [2];
-  logic [41:0]        gradient_y_pair [2];
+  logic [1:0][41:0]   gradient_x_partial;
+  logic [1:0][41:0]   gradient_y_partial;
+  logic [1:0][41:0]   gradient_x_pair;
+  logic [1:0][41:0]   gradient_y_pair;
   logic signed [41:0] gradient_x_product;
   logic signed [41:0] gradient_y_product;
   logic signed [17:0] gai;
@@ -212,8 +212,8 @@ module jacobian
   logic signed [17:0] square_a;
   logic signed [17:0] square_b;
   logic               square_offset;
-  logic [35:0]        square_partial [2];
-  logic [35:0]        square_pair [2];
+  logic [1:0][35:0]   square_partial;
+  logic [1:0][35:0]   square_pair;
   logic signed [35:0] square_product;
   logic signed [21:0] xx_plus;
   logic signed [21:0] xy;
@@ -258,10 +258,10 @@ module jacobian
   logic signed [17:0] cross_second_b;
   logic               cross_negate;
   logic [1:0]         cross_offset;
-  logic [36:0]        cross_first_partial [2];
-  logic [36:0]        cross_second_partial [2];
-  logic [36:0]        cross_pair [4];
-  logic [36:0]        cross_merged [4];
+  logic [1:0][36:0]   cross_first_partial;
+  logic [1:0][36:0]   cross_second_partial;
+  logic [3:0][36:0]   cross_pair;
+  logic [3:0][36:0]   cross_merged;
   logic signed [36:0] cross_total;
   logic signed [17:0] mi;
   logic signed [17:0] mz;
@@ -334,10 +334,10 @@ module jacobian
   logic               turn_negate;
   logic signed [32:0] turn_position;
   logic [1:0]         turn_offset;
-  logic [46:0]        turn_first_partial [2];
-  logic [46:0]        turn_second_partial [2];
-  logic [46:0]        turn_pair [4];
-  logic [46:0]        turn_merged [4];
+  logic [1:0][46:0]   turn_first_partial;
+  logic [1:0][46:0]   turn_second_partial;
+  logic [3:0][46:0]   turn_pair;
+  logic [3:0][46:0]   turn_merged;
   logic signed [46:0] turn_total;
   logic signed [15:0] ji3;
   logic signed [15:0] ji4;
@@ -407,8 +407,8 @@ module jacobian
   logic [24:0]        depth_a;
   logic signed [17:0] depth_b;
   logic               depth_intensity;
-  logic [44:0]        depth_partial [2];
-  logic [44:0]        depth_pair [2];
+  logic [1:0][44:0]   depth_partial;
+  logic [1:0][44:0]   depth_pair;
   logic signed [44:0] depth_product;
   logic signed [15:0] ji0;
   logic signed [15:0] ji1;
@@ -461,8 +461,8 @@ module jacobian
   logic [24:0]        motion_a;
   logic signed [17:0] motion_b;
   logic               motion_intensity;
-  logic [44:0]        motion_partial [2];
-  logic [44:0]        motion_pair [2];
+  logic [1:0][44:0]   motion_partial;
+  logic [1:0][44:0]   motion_pair;
   logic signed [44:0] motion_product;
   logic signed [15:0] ji2;
   logic signed [15:0] jz2;
@@ -546,8 +546,8 @@ module jacobian
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : weigh
     logic signed [15:0] entry;
-    logic [34:0]        partial [2];
-    logic [34:0]        pair [2];
+    logic [1:0][34:0]   partial;
+    logic [1:0][34:0]   pair;
     logic signed [34:0] product;
     logic signed [15:0] value;
     logic signed [15:0] first;

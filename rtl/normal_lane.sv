@@ -25,13 +25,30 @@ module normal_lane
   localparam int OWNED = (FIRST >= 28) ? 0 : ((28 - FIRST < K) ? 28 - FIRST : K);
   localparam int STEPS = 2 * OWNED;
 
-  // Row and column of each sum in the 7 x 7 product matrix
-  localparam logic [0:27][2:0] ROW_OF = {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd1, 3'd1, 3'd1,
-                                         3'd1, 3'd2, 3'd2, 3'd2, 3'd2, 3'd3, 3'd3, 3'd3, 3'd4, 3'd4,
-                                         3'd5, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6};
-  localparam logic [0:27][2:0] COLUMN_OF = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd1, 3'd2, 3'd3, 3'd4,
-                                            3'd5, 3'd2, 3'd3, 3'd4, 3'd5, 3'd3, 3'd4, 3'd5, 3'd4, 3'd5,
-                                            3'd5, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6, 3'd6};
+  // Row and column of a sum in the 7 x 7 product matrix
+  function automatic int row_of(input int s);
+    case (s)
+      0, 1, 2, 3, 4, 5, 21: return 0;
+      6, 7, 8, 9, 10, 22: return 1;
+      11, 12, 13, 14, 23: return 2;
+      15, 16, 17, 24: return 3;
+      18, 19, 25: return 4;
+      20, 26: return 5;
+      default: return 6;
+    endcase
+  endfunction
+
+  function automatic int column_of(input int s);
+    case (s)
+      0: return 0;
+      1, 6: return 1;
+      2, 7, 11: return 2;
+      3, 8, 12, 15: return 3;
+      4, 9, 13, 16, 18: return 4;
+      5, 10, 14, 17, 19, 20: return 5;
+      default: return 6;
+    endcase
+  endfunction
 
   if (OWNED == 0) begin : empty
 
@@ -81,6 +98,21 @@ module normal_lane
       step <= cycle + 3'd1;
 
     // Operand select
+    logic signed [OWNED-1:0][15:0] weighted_intensity;
+    logic signed [OWNED-1:0][15:0] weighted_depth;
+    logic signed [OWNED-1:0][15:0] plain_intensity;
+    logic signed [OWNED-1:0][15:0] plain_depth;
+
+    for (genvar e = 0; e < OWNED; e++) begin : owned
+      localparam int ROW = row_of(FIRST + e);
+      localparam int COLUMN = column_of(FIRST + e);
+
+      assign weighted_intensity[e] = entry.wi[ROW];
+      assign weighted_depth[e] = entry.wz[ROW];
+      assign plain_intensity[e] = entry.ei[COLUMN];
+      assign plain_depth[e] = entry.ez[COLUMN];
+    end
+
     logic signed [15:0] weighted;
     logic signed [15:0] plain;
 
@@ -89,8 +121,8 @@ module normal_lane
       plain = '0;
       for (int e = 0; e < OWNED; e++)
         if (cycle[2:1] == 2'(e)) begin
-          weighted = cycle[0] ? entry.wz[ROW_OF[FIRST+e]] : entry.wi[ROW_OF[FIRST+e]];
-          plain = cycle[0] ? entry.ez[COLUMN_OF[FIRST+e]] : entry.ei[COLUMN_OF[FIRST+e]];
+          weighted = cycle[0] ? weighted_depth[e] : weighted_intensity[e];
+          plain = cycle[0] ? plain_depth[e] : plain_intensity[e];
         end
     end
 

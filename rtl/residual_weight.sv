@@ -73,7 +73,7 @@ module residual_weight
     logic signed [24:0] gyd;
   } carried_t;
 
-  carried_t carried [4];
+  carried_t [3:0] carried;
 
   always_ff @(posedge clk) begin
     if (in.valid) begin
@@ -129,8 +129,8 @@ module residual_weight
   end
 
   // Each square is needed again on cycle 11 or 12
-  logic [29:0] square_i [2];
-  logic [29:0] square_z [2];
+  logic [1:0][29:0] square_i;
+  logic [1:0][29:0] square_z;
 
   always_ff @(posedge clk) begin
     if (pending[3])
