@@ -56,7 +56,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=band_l0",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_reset +gaps=1"
     ]
   },
   "spec": "doc/plan.rst",

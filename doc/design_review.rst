@@ -23,22 +23,22 @@ First review
      - serious
      - A pixel with depth 0 back-projects to the origin, Z' <= 0 reaches the reciprocal, and a target cell with one depth of 0 interpolates to a wrong depth.
      - A pixel is invalid for a reference depth of 0, for Z' below the minimum depth (tested before the reciprocal) and for a target depth of 0 in its cell.
-     - ``test=invalid`` (case invalid: 227 holes, 302 pixels with Z' <= 0, 187 below zmin, 296 target holes)
+     - ``test=both_reset,gaps=1`` (case invalid: 227 holes, 302 pixels with Z' <= 0, 187 below zmin, 296 target holes)
    * - R2
      - serious
      - The weight reaches 7/5, so a 16-bit weighted entry wraps. Rounding 32,767.5 wraps too, and r_Z needs 17 bits.
      - The weight is carried as 5w/7. Rows are rounded and then saturated at +-32,767, and r_Z saturates at +-32,767.
-     - ``test=saturate`` (3,140 saturated intensity entries, r_Z at both limits, w = 65,535)
+     - ``test=ring`` (case saturate: 3,140 saturated intensity entries, r_Z at both limits, w = 65,535)
    * - R3
      - serious
      - Uniform frames give zero scales and 0/0 in the next weight. A pass with no valid pixel divides by zero.
      - Scales are floored at the ring's minimum (and at 256). A pass with no valid pixel keeps the scales.
-     - ``test=uniform`` (iteration 0 at the floors, iteration 1 with no valid pixel)
+     - ``test=core_reset`` (case uniform: iteration 0 at the floors, iteration 1 with no valid pixel)
    * - R4
      - serious
      - A core reset after three pose beats shifts every later pose by three beats.
      - ``pose_last`` closes each pose. The plan's drop rule was later replaced by the rule of D1.
-     - ``test=core_reset``, ``test=pose_framing``
+     - ``test=core_reset`` (a core reset after three pose beats)
    * - R5
      - serious
      - A 24-row band drops pixels that the requirements keep, and each band change stalls for 80 cycles.
@@ -91,12 +91,12 @@ Second review
      - serious
      - Dropping beats up to the next ``pose_last`` after a core reset discards the first whole pose, and engine and solver then wait for each other. A reset of the solver alone gives nine beats.
      - The engine keeps the last six beats and takes them at ``pose_last`` only if at least six arrived since reset or the previous ``pose_last``.
-     - ``test=pose_framing``, ``test=core_reset``
+     - ``test=core_reset`` (three-beat frames discarded, a pose restarted after three beats taken)
    * - D2
      - serious
      - Pixels of reference row y-1 are still in the pipeline when row y+13 overwrites the slot of row y-13, so a late pixel samples the new row.
      - Row y+13 (y+26 at L1) is written only once the last pixel of row y-1 has read, and a pass's load starts only after the previous pass's last read.
-     - ``test=band_l0``, ``test=backpressure``
+     - ``test=band_l0`` (no target stall); late target rows are not yet run in the testbench
    * - D3
      - serious
      - A ring write made while a commit waits for the end of an alignment is lost without a sign.
