@@ -303,12 +303,13 @@ module rgbd_odometry
   jacobian #(
     .LANES (LANES)
   ) u_jacobian (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .fx    (cfg.fx),
-    .fy    (cfg.fy),
-    .in    (weighted),
-    .out   (rows)
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .fx      (cfg.fx),
+    .fy      (cfg.fy),
+    .in      (weighted),
+    .out     (rows)
   );
 
   // Normal-equation lanes
