@@ -3,8 +3,9 @@
 // 128-entry table gives a first estimate from the seven bits after the leading
 // one, and one Newton-Raphson step refines it. Both products are written out
 // as Booth terms and carry-save trees, which synthesis keeps far shallower
-// than its own multipliers. A zero input gives a meaningless result, so the
-// callers screen it out.
+// than its own multipliers, and each tree is cut by a register so that no
+// stage holds more than one carry-propagate add. A zero input gives a
+// meaningless result, so the callers screen it out.
 module reciprocal (
   input  logic        clk,
   input  logic [23:0] z,
@@ -13,7 +14,7 @@ module reciprocal (
 );
 
   // z to y1 and p
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
 
   // Arithmetic helpers
   // Terms and digits are kept in flat vectors, row i at bits WORD * i and
@@ -122,8 +123,33 @@ module reciprocal (
     return entries;
   endfunction
 
-  localparam logic [128*16-1:0] RECIP_TABLE = build_table();
-  localparam logic [256*18-1:0] BASE_TABLE = build_base();
+  // Bit b of every entry, for the OR planes
+  function automatic logic [256*16-1:0] recip_columns();
+    logic [128*16-1:0] table_entries;
+    logic [256*16-1:0] columns;
+    table_entries = build_table();
+    for (int i = 0; i < 256; i++) begin
+      for (int b = 0; b < 16; b++) begin
+        columns[256 * b + i] = table_entries[16 * (i / 2) + b];
+      end
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [256*18-1:0] base_columns();
+    logic [256*18-1:0] table_entries;
+    logic [256*18-1:0] columns;
+    table_entries = build_base();
+    for (int i = 0; i < 256; i++) begin
+      for (int b = 0; b < 18; b++) begin
+        columns[256 * b + i] = table_entries[18 * i + b];
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [256*16-1:0] RECIP_COLUMNS = recip_columns();
+  localparam logic [256*18-1:0] BASE_COLUMNS = base_columns();
 
   // Normalize
   // The leading zeros are counted by a tree over pairs, so all five shift
@@ -150,39 +176,79 @@ module reciprocal (
   assign zeros = count[5 * 62 +: 5];
   assign mantissa = z << zeros;
 
-  // Table estimate
-  logic [17:0] base_1;
-  digits_t     fraction_1;
-  logic [15:0] estimate_1;
+  logic [22:0] mantissa_1;
   logic [4:0]  exponent_1;
 
   always_ff @(posedge clk) begin
-    base_1 <= BASE_TABLE[18 * mantissa[22:15] +: 18];
-    fraction_1 <= booth_digits(word_t'(mantissa[14:0]), 8, 1'b0);
-    estimate_1 <= RECIP_TABLE[16 * mantissa[22:16] +: 16];
+    mantissa_1 <= mantissa[22:0];
     exponent_1 <= 5'd23 - zeros;
   end
 
-  // Error term
+  // Table estimate and error rows
   // With m = 2^15 (256 + table address) + fraction, the address part of
   // m * y0 comes from a second table, so only fifteen fraction bits are
-  // multiplied. Over every mantissa e lies in 65,280 to 65,789, so its low
-  // nine bits, read as signed, give e - 2^16.
+  // multiplied. The tree stops at six rows, and only their low 32 bits are
+  // kept because e needs bits 31 to 23 of the product.
+  logic [17:0] base;
+  logic [15:0] estimate;
   terms_t      error_terms;
-  logic [32:0] scaled;
-  logic [8:0]  error_2;
+  logic [191:0] error_rows_2;
   logic [15:0] estimate_2;
   logic [4:0]  exponent_2;
 
+  // Each table is read as one OR plane an output bit over the decoded
+  // address. Read as an indexed array, a table becomes a ROM in synthesis,
+  // which merges the address register into its read port and so moves the
+  // register behind the table.
+  logic [255:0] hit;
+
+  for (genvar i = 0; i < 256; i++) begin : g_hit
+    assign hit[i] = mantissa_1[22:15] == 8'(i);
+  end
+
+  for (genvar b = 0; b < 18; b++) begin : g_base_bit
+    assign base[b] = |(hit & BASE_COLUMNS[256 * b +: 256]);
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_estimate_bit
+    assign estimate[b] = |(hit & RECIP_COLUMNS[256 * b +: 256]);
+  end
+
   // The base joins term 8, which holds only the last increment at bit 14
-  assign error_terms = compress(booth_terms(word_t'(estimate_1), fraction_1, 8)
-                                | (terms_t'({base_1, 15'd0}) << (8 * WORD)), 9, 2);
-  assign scaled = 33'(error_terms[WORD-1:0]) + 33'(error_terms[2*WORD-1:WORD]);
+  assign error_terms = compress(booth_terms(word_t'(estimate), booth_digits(word_t'(mantissa_1[14:0]), 8, 1'b0), 8)
+                                | (terms_t'({base, 15'd0}) << (8 * WORD)), 9, 6);
 
   always_ff @(posedge clk) begin
-    error_2 <= scaled[31:23];
-    estimate_2 <= estimate_1;
+    for (int i = 0; i < 6; i++) begin
+      error_rows_2[32 * i +: 32] <= error_terms[WORD * i +: 32];
+    end
+    estimate_2 <= estimate;
     exponent_2 <= exponent_1;
+  end
+
+  // Error term
+  // Over every mantissa e lies in 65,280 to 65,789, so its low nine bits,
+  // read as signed, give e - 2^16. Their Booth digits are registered for the
+  // next step.
+  terms_t      error_pair;
+  logic [31:0] scaled;
+  digits_t     error_digits_3;
+  logic [15:0] estimate_3;
+  logic [4:0]  exponent_3;
+
+  always_comb begin
+    error_pair = '0;
+    for (int i = 0; i < 6; i++) begin
+      error_pair[WORD * i +: 32] = error_rows_2[32 * i +: 32];
+    end
+    error_pair = compress(error_pair, 6, 2);
+  end
+  assign scaled = error_pair[31:0] + error_pair[WORD +: 32];
+
+  always_ff @(posedge clk) begin
+    error_digits_3 <= booth_digits(word_t'(signed'(scaled[31:23])), 5, 1'b1);
+    estimate_3 <= estimate_2;
+    exponent_3 <= exponent_2;
   end
 
   // Newton-Raphson step
@@ -191,13 +257,13 @@ module reciprocal (
   logic [32:0] refined;
 
   // y0 * 2^16 joins term 5, which holds only the last increment at bit 8
-  assign step_terms = compress(booth_terms(word_t'(estimate_2), booth_digits(word_t'(signed'(error_2)), 5, 1'b1), 5)
-                               | (terms_t'({estimate_2, 16'd0}) << (5 * WORD)), 6, 2);
+  assign step_terms = compress(booth_terms(word_t'(estimate_3), error_digits_3, 5)
+                               | (terms_t'({estimate_3, 16'd0}) << (5 * WORD)), 6, 2);
   assign refined = 33'(step_terms[WORD-1:0]) + 33'(step_terms[2*WORD-1:WORD]);
 
   always_ff @(posedge clk) begin
     y1 <= refined[32:16];
-    p <= exponent_2;
+    p <= exponent_3;
   end
 
 endmodule

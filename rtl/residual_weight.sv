@@ -1,6 +1,6 @@
 // Residuals, t-distribution weight and scale-pass terms of one pixel.
-// Three Booth multipliers are each shared by the intensity and the depth side
-// on consecutive cycles: the squares of the residuals, their products with the
+// Booth multipliers are shared by the intensity and the depth side on
+// consecutive cycles: the squares of the residuals, their products with the
 // scale reciprocals, and the weighted squares. Pixel fields that are not worked
 // on are carried in registers that are reloaded every four cycles, which is as
 // long as a register can hold one pixel when pixels arrive every four cycles.
@@ -16,7 +16,7 @@ module residual_weight
 );
 
   // Input strobe to output strobe
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   // Strobe delay line
   logic [LATENCY:1] pending;
@@ -100,6 +100,7 @@ module residual_weight
   end
 
   // Squares: ri^2 on cycle 1, rz^2 on cycle 2
+  // The operand is registered so that no select sits in front of the tree.
   logic signed [15:0] residual;
   logic [29:0]        square_partial_sum;
   logic [29:0]        square_partial_carry;
@@ -107,7 +108,11 @@ module residual_weight
   logic [29:0]        square_carry;
   logic [29:0]        square;
 
-  assign residual = pending[1] ? carried[0].ri : carried[0].rz;
+  always_ff @(posedge clk)
+    if (in.valid)
+      residual <= intensity_residual;
+    else
+      residual <= carried[0].rz;
 
   lane_multiplier #(
     .A_WIDTH (16),
@@ -128,7 +133,7 @@ module residual_weight
     square <= square_sum + square_carry;
   end
 
-  // Each square is needed again on cycle 11 or 12
+  // Each square is needed again on cycle 12 or 13
   logic [1:0][29:0] square_i;
   logic [1:0][29:0] square_z;
 
@@ -182,7 +187,7 @@ module residual_weight
       qz <= quotient_limited;
   end
 
-  // Weight denominator, valid on cycles 7 and 8
+  // Weight denominator, valid on cycles 7 and 8, and its reciprocal on cycle 11
   logic [21:0] denominator;
 
   always_ff @(posedge clk)
@@ -198,7 +203,7 @@ module residual_weight
     .p   (exponent)
   );
 
-  // Weight on cycle 10
+  // Weight from cycle 12
   logic [26:0] weight_scaled;
   logic [26:0] weight_shifted;
   logic [16:0] weight;
@@ -207,13 +212,24 @@ module residual_weight
   assign weight_shifted = weight_scaled >> exponent;
 
   always_ff @(posedge clk)
-    if (pending[10])
+    if (pending[11])
       weight <= (weight_shifted > 27'd65536) ? 17'd65536 : weight_shifted[16:0];
 
-  // Scale-pass terms: w ri^2 on cycle 11, w rz^2 on cycle 12
+  // Scale-pass terms: w ri^2 on cycle 12, w rz^2 on cycle 13
+  // The weight is split into a low nine and a high eight bits, each with its
+  // own tree, which halves the Booth digits behind the weight register. The
+  // two carry-save pairs are merged in front of the carry-propagate add.
   logic [29:0] weighted_operand;
-  logic [46:0] term_partial_sum;
-  logic [46:0] term_partial_carry;
+  logic [46:0] low_partial_sum;
+  logic [46:0] low_partial_carry;
+  logic [37:0] high_partial_sum;
+  logic [37:0] high_partial_carry;
+  logic [46:0] low_sum;
+  logic [46:0] low_carry;
+  logic [37:0] high_sum;
+  logic [37:0] high_carry;
+  logic [46:0] merge_sum;
+  logic [46:0] merge_carry;
   logic [46:0] term_sum;
   logic [46:0] term_carry;
   logic [46:0] term;
@@ -221,33 +237,56 @@ module residual_weight
   logic [30:0] tz;
 
   always_ff @(posedge clk)
-    weighted_operand <= pending[10] ? square_i[1] : square_z[1];
+    weighted_operand <= pending[11] ? square_i[1] : square_z[1];
 
   lane_multiplier #(
     .A_WIDTH (31),
-    .B_WIDTH (18),
+    .B_WIDTH (10),
     .WIDTH   (47)
-  ) u_term (
+  ) u_term_low (
     .a      ($signed({1'b0, weighted_operand})),
-    .b      ($signed({1'b0, weight})),
+    .b      ($signed({1'b0, weight[8:0]})),
     .negate (1'b0),
     .addend ('0),
-    .sum    (term_partial_sum),
-    .carry  (term_partial_carry)
+    .sum    (low_partial_sum),
+    .carry  (low_partial_carry)
   );
 
+  lane_multiplier #(
+    .A_WIDTH (31),
+    .B_WIDTH (9),
+    .WIDTH   (38)
+  ) u_term_high (
+    .a      ($signed({1'b0, weighted_operand})),
+    .b      ($signed({1'b0, weight[16:9]})),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (high_partial_sum),
+    .carry  (high_partial_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    low_sum <= low_partial_sum;
+    low_carry <= low_partial_carry;
+    high_sum <= high_partial_sum;
+    high_carry <= high_partial_carry;
+  end
+
+  // Four rows to two, then the add
+  assign merge_sum = low_sum ^ low_carry ^ {high_sum, 9'd0};
+  assign merge_carry = ((low_sum & low_carry) | (low_sum & {high_sum, 9'd0}) | (low_carry & {high_sum, 9'd0})) << 1;
+  assign term_sum = merge_sum ^ merge_carry ^ {high_carry, 9'd0};
+  assign term_carry = ((merge_sum & merge_carry) | (merge_sum & {high_carry, 9'd0}) | (merge_carry & {high_carry, 9'd0})) << 1;
   assign term = term_sum + term_carry;
 
   always_ff @(posedge clk) begin
-    term_sum <= term_partial_sum;
-    term_carry <= term_partial_carry;
-    if (pending[12])
-      ti <= term[46:16];
     if (pending[13])
+      ti <= term[46:16];
+    if (pending[14])
       tz <= term[46:16];
   end
 
-  // Output on cycle 14
+  // Output on cycle 15
   always_comb begin
     out.valid = pending[LATENCY];
     out.last = carried[3].last;

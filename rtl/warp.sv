@@ -19,7 +19,7 @@ module warp
 );
 
   // in.valid to out.valid
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 19;
 
   // Arithmetic helpers
   // Terms and digits are kept in flat vectors, row i at bits WORD * i and
@@ -277,7 +277,7 @@ module warp
   );
 
   // X'/Z' and Y'/Z'
-  // The reciprocal result is valid only in stage 11. Its digits are held for
+  // The reciprocal result is valid only in stage 12. Its digits are held for
   // both products and the operands are loaded a cycle ahead of each tree.
   logic [16:0] inverse_hold;
   logic [4:0]  exponent_hold;
@@ -295,12 +295,12 @@ module warp
   logic [24:0] inverse_depth;
 
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
+    if (stage[12]) begin
       inverse_hold <= inverse;
       exponent_hold <= exponent;
       inverse_digits <= booth_digits(word_t'(inverse), 9);
     end
-    ratio_operand <= stage[11] ? moved_x : moved_y;
+    ratio_operand <= stage[12] ? moved_x : moved_y;
   end
 
   assign ratio_terms = compress(booth_terms(word_t'(ratio_operand), inverse_digits, 9), 10, 2);
@@ -331,11 +331,11 @@ module warp
 
   always_ff @(posedge clk) begin
     ratio_value <= ratio;
-    if (stage[14]) begin
+    if (stage[15]) begin
       ratio_x <= ratio;
       inverse_depth <= 25'({inverse_hold, 12'd0} >> exponent_hold);
     end
-    if (stage[15]) begin
+    if (stage[16]) begin
       ratio_y <= ratio;
     end
   end
@@ -351,8 +351,8 @@ module warp
   logic signed [24:0] target_v;
 
   always_ff @(posedge clk) begin
-    image_digits <= booth_digits(word_t'(stage[14] ? cfg.fx : cfg.fy), 9);
-    image_offset <= stage[14] ? cfg.cx : cfg.cy;
+    image_digits <= booth_digits(word_t'(stage[15] ? cfg.fx : cfg.fy), 9);
+    image_offset <= stage[15] ? cfg.cx : cfg.cy;
   end
 
   assign image_products = booth_terms(word_t'(ratio_value), image_digits, 9)
@@ -367,10 +367,10 @@ module warp
   assign image_sum = 37'(image_pair[WORD-1:0]) + 37'(image_pair[2*WORD-1:WORD]);
 
   always_ff @(posedge clk) begin
-    if (stage[16]) begin
+    if (stage[17]) begin
       target_u <= image_sum[36:12];
     end
-    if (stage[17]) begin
+    if (stage[18]) begin
       target_v <= image_sum[36:12];
     end
   end
