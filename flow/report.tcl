@@ -1,0 +1,143 @@
+# Timing, Vt and utilization reports of the placed block, one mode a run
+source [file dirname [info script]]/common.tcl
+
+set mode $::env(MODE)
+set corners {ss tt ff}
+load_checkpoint $build/6_detail_place.odb $corners
+set missing [read_constraints $::env(SDC_[string toupper $mode])]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Lane loop group: every path into a lane's sum registers
+set lane_paths [module_paths $::env(LANE_MODULE)]
+set sum_cells {}
+foreach inst [$block getInsts] {
+  set name [rtl_name $inst]
+  if {![string match $::env(LANE_SUMS) $name] || ![string match *DF* [[$inst getMaster] getName]]} continue
+  foreach path $lane_paths {
+    if {[string first "$path." $name] == 0} {
+      lappend sum_cells [sta::find_instance [$inst getName]]
+      break
+    }
+  }
+}
+if {[llength $sum_cells] == 0} {
+  fail "no lane sum registers match $::env(LANE_SUMS)"
+}
+group_path -name lane_loop -to $sum_cells
+
+set out [open $reports/timing_$mode.rpt w]
+set summary [open $reports/summary_$mode.txt w]
+proc note {text} {
+  global summary
+  puts $summary $text
+  puts $text
+}
+note "mode $mode"
+note "constraints that match nothing: $missing"
+
+# Slack by corner
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set setup [sta::worst_slack_scene $scene max]
+  set hold [sta::worst_slack_scene $scene min]
+  set tns [sta::total_negative_slack_scene_cmd $scene max]
+  note [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+    [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# Lane loop at each corner, and its cells by Vt
+set loop_cells [dict create]
+foreach corner $corners {
+  set ends [find_timing_paths -path_group lane_loop -path_delay max -scenes $corner \
+    -group_path_count [llength $sum_cells] -endpoint_path_count 1 -sort_by_slack]
+  set hold_ends [find_timing_paths -path_group lane_loop -path_delay min -scenes $corner \
+    -group_path_count 1 -sort_by_slack]
+  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : "nan"}]
+  set worst_hold [expr {[llength $hold_ends] ? [[lindex $hold_ends 0] slack] * 1e12 : "nan"}]
+  note [format "%-3s lane_loop setup WNS %8.1f ps  hold WNS %8.1f ps  (%d endpoints)" \
+    $corner $worst $worst_hold [llength $ends]]
+  if {$corner eq "ss"} {
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+          dict set loop_cells [get_full_name $inst] [get_property [$inst cell] name]
+        }
+      }
+    }
+  }
+}
+
+proc vt_of {master} {
+  if {[string match *_SL $master]} {
+    return SLVT
+  } elseif {[string match *_L $master]} {
+    return LVT
+  } elseif {[string match *_R $master]} {
+    return RVT
+  }
+  return other
+}
+
+set mix [dict create LVT 0 RVT 0 SLVT 0 other 0]
+dict for {name master} $loop_cells {
+  dict incr mix [vt_of $master]
+}
+note [format "lane_loop cells: %d  LVT %d  RVT %d  SLVT %d  other %d" [dict size $loop_cells] \
+  [dict get $mix LVT] [dict get $mix RVT] [dict get $mix SLVT] [dict get $mix other]]
+
+# Vt share and utilization
+set mix [dict create LVT 0 RVT 0 SLVT 0 other 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} continue
+  dict incr mix [vt_of [$master getName]]
+}
+set cells [expr {[dict get $mix LVT] + [dict get $mix RVT] + [dict get $mix SLVT] + [dict get $mix other]}]
+set slvt_share [expr {100.0 * [dict get $mix SLVT] / $cells}]
+note [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%, cap %.0f%%)" $cells \
+  [dict get $mix LVT] [dict get $mix RVT] [dict get $mix SLVT] $slvt_share [expr {100 * $::env(SLVT_CAP)}]]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+note [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Unconstrained endpoints
+utl::redirectStringBegin
+check_setup -unconstrained_endpoints -verbose
+set unconstrained [utl::redirectStringEnd]
+set count [regexp -all -line {^\s+\S+} $unconstrained]
+note "unconstrained endpoints: $count"
+close $summary
+
+# Paths
+proc captured {args} {
+  utl::redirectStringBegin
+  {*}$args
+  return [utl::redirectStringEnd]
+}
+puts $out $unconstrained
+set fields {slew capacitance fanout input_pin}
+foreach corner $corners {
+  puts $out "\n==== $corner setup"
+  puts $out [captured report_checks -path_delay max -scenes $corner -group_path_count $::env(REPORT_PATHS) \
+    -fields $fields -digits 1]
+}
+puts $out "\n==== ss setup, lane_loop"
+puts $out [captured report_checks -path_delay max -scenes ss -path_group lane_loop -group_path_count 3 \
+  -fields $fields -digits 1]
+puts $out "\n==== ff hold"
+puts $out [captured report_checks -path_delay min -scenes ff -group_path_count $::env(REPORT_PATHS) -digits 1]
+puts $out "\n==== ss endpoints"
+puts $out [captured report_checks -path_delay max -scenes ss -group_path_count 200 -format end]
+close $out

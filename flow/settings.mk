@@ -1,0 +1,81 @@
+# Flow settings for rgbd_odometry, by stage
+
+# Design
+export DESIGN      := rgbd_odometry
+export LANES       ?= 10
+DESIGN_JSON        := design.json
+export RTL_FILES   := $(shell jq -r '.files[]' $(DESIGN_JSON))
+export SDC_FUNC    ?= constraints/func.sdc
+export SDC_SHIFT   ?= constraints/shift.sdc
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO        := fakeram_256x128
+export MACRO_LEF    := $(PLATFORM_DIR)/lef/$(MACRO).lef
+export MACRO_LIB    := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
+export SITE         := asap7sc7p5t
+export TAP_CELL     := TAPCELL_ASAP7_75t_L
+export TIE_HI       := TIEHIx1_ASAP7_75t_L H
+export TIE_LO       := TIELOx1_ASAP7_75t_L L
+export BUF_CELL     := BUFx2_ASAP7_75t_L A Y
+
+# Liberty by Vt and corner
+export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS     := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+kit_libs        = $(foreach g,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(1)_$(2)_nldm,$(g)))
+export VT_ALL  := LVT RVT SLVT
+export SS_LIBS := $(foreach vt,$(VT_ALL),$(call kit_libs,$(vt),SS))
+export TT_LIBS := $(foreach vt,$(VT_ALL),$(call kit_libs,$(vt),TT))
+export FF_LIBS := $(foreach vt,$(VT_ALL),$(call kit_libs,$(vt),FF))
+
+# Cells never used: the platform's small drive strengths, the scan flops and
+# clock gates that only the RTL wrappers and the scan stage place, and
+# DFFHQx4, which has no scan twin
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+# ABC maps to LVT only. SLVT comes later from timing repair, where the
+# specification caps it at 28% of the cells.
+export SYNTH_VT      := LVT
+export ABC_PERIOD_PS := 1000
+export ABC_LOAD_FF   := 3.9
+export ABC_DRIVER    := BUFx2_ASAP7_75t_L
+export ADDER_MAP     := +/choices/kogge-stone.v
+export ABC_SCRIPT    := flow/abc_speed.abc
+
+# Floorplan
+export CORE_UTIL     := 0.52
+export DIE_ASPECT    := 4
+# The margin is a whole number of rows (0.27 um) and of M4 tracks (0.048 um),
+# so that macros on the south core edge have their M4 pins on track.
+export CORE_MARGIN   := 2.16
+export MACRO_CHANNEL := 10.0
+export MACRO_HALO    := 1.08
+export LOCAL_DENSITY := 0.45
+export LOCAL_DENSITY_MAX := 0.60
+export TAP_DISTANCE  := 25
+export LANE_MODULE   := normal_lane
+export LANE_SUMS     := *.sums\[*
+export MACRO_BANK    := bank\[([0-3])\]
+export MACRO_HALF    := half\[([01])\]
+export SYNC_MODULES  := sync_2ff reset_sync
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export PIN_PITCH     := 0.192
+export SIDE_PIN_PITCH := 0.096
+export REGION_TYPE   := INCLUSIVE
+
+# Scan
+export SCAN_FLOP     := SDFHx1_ASAP7_75t_L
+export SCAN_CHAINS   := 9
+
+# Placement
+export PLACE_DENSITY   := 0.60
+export TIMING_DRIVEN   := 1
+export SETUP_MARGIN    := 0.0
+export SLVT_CAP        := 0.28
+
+# Timing reports
+export REPORT_PATHS    := 10
