@@ -227,11 +227,15 @@ module rgbd_odometry_tb;
     return offset <= 4'h6 || (offset >= 4'h8 && offset <= 4'hB);
   endfunction
 
-  // A write answers with the value it stored. Iterations values above 8 are left out, because
-  // the register table does not say whether they are stored as written or as 8.
-  function automatic bit answer_is_data(input logic [7:0] address, input logic [15:0] data);
-    if (!is_settings_address(address)) return 1'b0;
-    return !(address >= 8'h10 && address[3:0] == 4'h6 && data > 16'd8);
+  function automatic bit is_iterations_address(input logic [7:0] address);
+    return address >= 8'h10 && address <= 8'h4F && address[3:0] == 4'h6;
+  endfunction
+
+  // The value that an RW register holds after a write of data. Iterations values above 8,
+  // judged on the whole word, are stored as 8.
+  function automatic logic [15:0] stored_value(input logic [7:0] address, input logic [15:0] data);
+    if (is_iterations_address(address) && data > 16'd8) return 16'd8;
+    return data;
   endfunction
 
   task automatic load_case(input string name);
@@ -442,6 +446,9 @@ module rgbd_odometry_tb;
   int unsigned tgt_random = 2;
   longint tgt_taken = 0;
   longint tgt_gap_cycles = 0;
+  int tgt_stall_rows = 0;
+  int tgt_stall_cycles = 0;
+  int tgt_stalls = 0;
 
   task automatic tgt_present();
     int level;
@@ -456,16 +463,25 @@ module rgbd_odometry_tb;
 
   always @(posedge clk) begin
     if (tgt_tvalid && tgt_tready === 1'b1) begin
+      int row_beats;
+      bit stall;
+      row_beats = tgt_row_beats(load_level[tgt_load]);
+      stall = tgt_stall_rows > 0 && tgt_beat % (row_beats * tgt_stall_rows) == row_beats * tgt_stall_rows - 1;
       tgt_taken++;
       tgt_holding = 1'b0;
       tgt_beat++;
-      if (tgt_beat == tgt_row_beats(load_level[tgt_load]) * level_height(load_level[tgt_load])) begin
+      if (tgt_beat == row_beats * level_height(load_level[tgt_load])) begin
         tgt_beat = 0;
         tgt_load = tgt_restart_after_load ? 0 : tgt_load + 1;
         tgt_restart_after_load = 1'b0;
+        stall = 1'b0;
       end
       tgt_random = xorshift(tgt_random);
       tgt_wait = gap_length(tgt_random, tgt_short_pct, tgt_long_pct);
+      if (stall) begin
+        tgt_wait = tgt_stall_cycles;
+        tgt_stalls++;
+      end
     end
 
     if (tgt_restart_request) begin
@@ -781,6 +797,17 @@ module rgbd_odometry_tb;
     if (value !== expected) fail($sformatf("%s: ring read of 0x%02h gave %h, expected %h", what, address, value, expected));
   endtask
 
+  // A settings write answers with the stored value, and control and unlisted addresses answer zero.
+  // Status and commit_count answers are checked where they are used.
+  task automatic check_write_answer(input logic [7:0] address, input logic [15:0] data, input logic [15:0] value, input string what);
+    logic [15:0] expected;
+    if (is_settings_address(address)) expected = stored_value(address, data);
+    else if (address == ADDR_ID) expected = ID_VALUE;
+    else if (address == ADDR_STATUS || address == ADDR_COMMIT_COUNT) return;
+    else expected = 16'h0;
+    if (value !== expected) fail($sformatf("%s of 0x%04h to 0x%02h answered %h, expected %h", what, data, address, value, expected));
+  endtask
+
   task automatic read_status(output logic [15:0] status);
     ring_read(ADDR_STATUS, status);
   endtask
@@ -822,8 +849,7 @@ module rgbd_odometry_tb;
     logic [15:0] value;
     for (int i = 0; i < ring_writes; i++) begin
       ring_write(ring_list[i][23:16], ring_list[i][15:0], value);
-      if (answer_is_data(ring_list[i][23:16], ring_list[i][15:0]) && value !== ring_list[i][15:0])
-        fail($sformatf("ring write %0d of 0x%04h to 0x%02h answered %h", i, ring_list[i][15:0], ring_list[i][23:16], value));
+      check_write_answer(ring_list[i][23:16], ring_list[i][15:0], value, $sformatf("ring write %0d", i));
     end
     commit_and_wait("settings of the case");
   endtask
@@ -1016,6 +1042,9 @@ module rgbd_odometry_tb;
       note($sformatf("pixel_cycles %0.4f: %0d cycles from the first reference beat to the last sums beat over %0d pixels, limit %0.1f",
                      pixel_cycles, sums_last_cycle - ref_first_cycle, case_pixels, PIXEL_CYCLES_LIMIT));
     end
+    if (tgt_stalls > 0)
+      note($sformatf("%0d target stalls of %0d cycles, one after every %0d rows, delayed the passes without changing a sums beat",
+                     tgt_stalls, tgt_stall_cycles, tgt_stall_rows));
     check_idle_status(1'b0, "after the alignment");
     note("status after the alignment: busy, commit_pending, write_rejected and frame_error clear");
     if (case_name == "uniform") check_scale_rules();
@@ -1038,6 +1067,72 @@ module rgbd_odometry_tb;
                    ref_gap_cycles, tgt_gap_cycles, pose_gap_cycles, sums_stall_cycles));
     if (ref_gap_cycles == 0 || tgt_gap_cycles == 0 || pose_gap_cycles == 0 || sums_stall_cycles == 0)
       fail("a port saw no gap or stall");
+  endtask
+
+  // RW registers in address order
+  function automatic int settings_addresses(output logic [7:0] list [64]);
+    int count;
+    count = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (is_settings_address(address[7:0])) begin
+        list[count] = address[7:0];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A value that differs from every other register's in the same round and flips every bit
+  // of the register between rounds 0 and 1. Rounds 0 and 1 invert every bit of level 1 and 3
+  // registers, rounds 2 and 3 those of levels 2 and 3, so in each direction any two levels
+  // differ in every bit in one of the two rounds. Iterations take 8, 7, 1 and 6 in turn.
+  function automatic logic [15:0] round_value(input logic [7:0] address, input int round);
+    logic [15:0] iterations_values [4] = '{16'd8, 16'd7, 16'd1, 16'd6};
+    logic [15:0] value;
+    logic [1:0] level;
+    if (is_iterations_address(address)) return iterations_values[(int'(address[7:4]) + round) % 4];
+    level = (address >= 8'h10) ? address[5:4] - 2'd1 : 2'd0;
+    value = {address, ~address} ^ {16{round < 2 ? level[0] : level[1]}};
+    return (round % 2 == 0) ? value : ~value;
+  endfunction
+
+  // Four rounds of writes to every RW register, forward and backward, each followed by a read
+  // of all of them. A write that also lands in another register shows in the round in which
+  // that register is written first.
+  task automatic check_all_settings();
+    logic [7:0] list [64];
+    logic [15:0] value;
+    int count;
+    bit backward;
+    count = settings_addresses(list);
+    if (count != 49) fail($sformatf("bench: %0d RW addresses, the register table has 49", count));
+    for (int round = 0; round < 4; round++) begin
+      backward = round == 1 || round == 2;
+      for (int i = 0; i < count; i++) begin
+        logic [7:0] address;
+        address = backward ? list[count-1-i] : list[i];
+        ring_write(address, round_value(address, round), value);
+        check_write_answer(address, round_value(address, round), value, $sformatf("round %0d write", round));
+      end
+      for (int i = 0; i < count; i++)
+        read_expect(list[i], round_value(list[i], round), $sformatf("RW registers after write round %0d", round));
+    end
+    note("all 49 RW registers written in four rounds (forward and backward, each bit both ways) with distinct values and read back");
+
+    // Iterations above 8, by the whole word
+    begin
+      logic [15:0] words [9] = '{16'h0009, 16'h0012, 16'h0100, 16'h8000, 16'hFFFF, 16'h0010, 16'h0008, 16'h0007, 16'h0000};
+      foreach (words[i]) begin
+        for (int level = 0; level < 4; level++) begin
+          logic [7:0] address;
+          address = 8'h16 + 8'(16 * level);
+          ring_write(address, words[i] ^ 16'(level), value);
+          check_write_answer(address, words[i] ^ 16'(level), value, "iterations write");
+          read_expect(address, stored_value(address, words[i] ^ 16'(level)), "iterations after a write");
+        end
+      end
+    end
+    note("iterations words above 8 (0x0009, 0x0012, 0x0100, 0x8000, 0xFFFF and others) answered and read back as 8");
   endtask
 
   task automatic test_ring();
@@ -1073,14 +1168,24 @@ module rgbd_odometry_tb;
     if (value !== count_before) fail($sformatf("write to commit_count answered %h, count was %h", value, count_before));
     note("unlisted addresses read zero and ignore writes, id and commit_count ignore writes");
 
+    // Control
+    read_expect(ADDR_CONTROL, 16'h0, "control");
+    ring_write(ADDR_CONTROL, 16'hFFFE, value);
+    if (value !== 16'h0) fail($sformatf("write of 0xFFFE to control answered %h", value));
+    read_expect(ADDR_COMMIT_COUNT, count_before, "commit_count after a control write without bit 0");
+    check_status(16'h0180, 16'h0000, "control write without bit 0");
+    note("control reads zero, a write without bit 0 answers zero and requests no commit");
+
+    check_all_settings();
+
     // Settings read back
     for (int i = 0; i < ring_writes; i++) begin
       ring_write(ring_list[i][23:16], ring_list[i][15:0], value);
-      if (answer_is_data(ring_list[i][23:16], ring_list[i][15:0]) && value !== ring_list[i][15:0])
-        fail($sformatf("ring write %0d of 0x%04h to 0x%02h answered %h", i, ring_list[i][15:0], ring_list[i][23:16], value));
+      check_write_answer(ring_list[i][23:16], ring_list[i][15:0], value, $sformatf("ring write %0d", i));
     end
     for (int address = 0; address < 256; address++) begin
-      if (shadow_written[address] && answer_is_data(address[7:0], shadow_value[address])) read_expect(address[7:0], shadow_value[address], "settings read back");
+      if (shadow_written[address] && is_settings_address(address[7:0]))
+        read_expect(address[7:0], stored_value(address[7:0], shadow_value[address]), "settings read back");
     end
     note($sformatf("%0d settings writes of case %s answered with the written value and read back", ring_writes, case_name));
 
@@ -1101,6 +1206,9 @@ module rgbd_odometry_tb;
     ring_packet(OP_NONE, 6'd9, 8'h42, 16'h0042, 3, value);
     ring_packet(OP_WRITE, 6'd63, ADDR_STATUS, 16'h0100, 0, value);
     ring_packet(OP_READ, 6'd2, ADDR_COMMIT_COUNT, 16'h7777, 0, value);
+    ring_packet(OP_NONE, 6'd0, ADDR_ZMIN, {OP_WRITE, 6'd0, ADDR_ZMIN}, 0, value);
+    ring_packet(OP_NONE, 6'd0, ADDR_STATUS, {OP_READ, 6'd0, ADDR_ID}, 1, value);
+    ring_packet(OP_RESPONSE, 6'd0, ADDR_SI_MIN_LO, {OP_WRITE, 6'd0, ADDR_SI_MIN_LO}, 0, value);
     // Packets back to back
     ring_drive(1'b1, {OP_WRITE, 6'd1, ADDR_SI_MIN_LO});
     ring_drive(1'b1, 16'hC0DE);
@@ -1108,11 +1216,15 @@ module rgbd_odometry_tb;
     ring_drive(1'b1, ID_VALUE);
     ring_drive(1'b1, {OP_READ, 6'd4, 8'h13});
     ring_drive(1'b1, 16'h0000);
+    ring_drive(1'b1, {OP_NONE, 6'd0, ADDR_ZMIN});
+    ring_drive(1'b1, {OP_WRITE, 6'd0, ADDR_ZMIN});
+    ring_drive(1'b1, 16'hA5A5);
+    ring_drive(1'b1, 16'h0000);
     ring_drive(1'b0, 16'h0000);
     repeat (RING_LATENCY + 2) @(negedge ring_clk);
     if (shadow_written[ADDR_ZMIN]) read_expect(ADDR_ZMIN, shadow_value[ADDR_ZMIN], "zmin after a write with a nonzero hop count");
     if (shadow_written[ADDR_SI_MIN_LO]) read_expect(ADDR_SI_MIN_LO, shadow_value[ADDR_SI_MIN_LO], "si_min_lo after a write with a nonzero hop count");
-    note("requests with hop counts 1 to 63 go on with one less and change nothing, responses and operation 0 go on unchanged, gaps kept");
+    note("requests with hop counts 1 to 63 go on with one less and change nothing, responses and operation 0 go on unchanged with their data words (request headers among them), gaps kept");
 
     // Alignment with a wrong tlast
     ref_bad_pass = 1;
@@ -1127,26 +1239,44 @@ module rgbd_odometry_tb;
     // Ring reset in mid-alignment
     ring_read(ADDR_ZMIN, zmin);
     ring_write(ADDR_CONTROL, 16'h0001, value);
+    if (value !== 16'h0) fail($sformatf("commit request answered %h", value));
     ring_write(ADDR_ZMIN, zmin ^ 16'h00F0, value);
+    if (value !== zmin) fail($sformatf("settings write while a commit is pending answered %h, zmin was %h", value, zmin));
     check_status(16'h0180, 16'h0180, "settings write while a commit is pending");
     ring_drive(1'b1, {OP_READ, 6'd0, ADDR_ID});
     ring_drive(1'b0, 16'h0);
     ring_reset_pulse(RING_RESET_CYCLES);
-    ring_read_after_reset(ADDR_ID, value);
-    if (value !== ID_VALUE) fail($sformatf("id read after a ring reset gave %h", value));
-    check_status(16'h0180, 16'h0000, "after a ring reset during a pending commit");
+
+    // No status sample can arrive before the engine has sent a request and seen its
+    // acknowledge come back through the crossing, so this read finds the zeroed copy.
+    ring_read_after_reset(ADDR_STATUS, value);
+    if (value !== 16'h0000) fail($sformatf("status read from the first cycle after a ring reset in mid-alignment gave %h, expected the zeroed copy", value));
+    read_expect(ADDR_COMMIT_COUNT, 16'h0, "commit_count after a ring reset");
     read_expect(ADDR_ZMIN, zmin, "zmin after a ring reset with words offered during it");
-    note("ring reset in mid-alignment: words in flight and offered during it dropped, id read from the first cycle after it, pending commit withdrawn, write_rejected cleared");
+    wait_status_bit(STATUS_BUSY, 1'b1, 40, "status sample after a ring reset in mid-alignment");
+    note("ring reset in mid-alignment: words in flight and offered during it dropped, status from the first cycle after it zero (busy included), commit_count cleared, pending commit withdrawn, write_rejected cleared, busy back with the next sample");
 
     // Commit requested during the alignment
     ring_read(ADDR_COMMIT_COUNT, count_before);
     ring_write(ADDR_CONTROL, 16'h0001, value);
     check_status(16'h0181, 16'h0081, "commit requested during the alignment");
+    ring_write(ADDR_CONTROL, 16'h0001, value);
+    if (value !== 16'h0) fail($sformatf("second commit request answered %h", value));
+    check_status(16'h0181, 16'h0081, "second commit request while one is pending");
     ring_write(ADDR_ZMIN, zmin ^ 16'h0055, value);
     if (value !== zmin) fail($sformatf("settings write while a commit is pending answered %h, zmin was %h", value, zmin));
     check_status(16'h0180, 16'h0180, "settings write while a commit is pending");
+    ring_write(8'h46, 16'h0003, value);
+    if (value !== stored_value(8'h46, shadow_value[8'h46])) fail($sformatf("iterations write while a commit is pending answered %h", value));
+    ring_write(ADDR_STATUS, 16'h0100, value);
+    check_status(16'h0180, 16'h0080, "write_rejected cleared while the commit is pending");
     ring_write(ADDR_CONTROL, 16'h0001, value);
+    check_status(16'h0180, 16'h0080, "third commit request while one is pending");
+    ring_write(ADDR_SZ_MIN_LO, shadow_value[ADDR_SZ_MIN_LO] ^ 16'h0200, value);
+    if (value !== shadow_value[ADDR_SZ_MIN_LO]) fail($sformatf("sz_min_lo write while a commit is pending answered %h", value));
     read_expect(ADDR_ZMIN, zmin, "zmin after a rejected write");
+    read_expect(8'h46, stored_value(8'h46, shadow_value[8'h46]), "iterations after a rejected write");
+    read_expect(ADDR_SZ_MIN_LO, shadow_value[ADDR_SZ_MIN_LO], "sz_min_lo after a rejected write");
     pending_reads = 0;
     read_status(status);
     while (status[STATUS_PENDING]) begin
@@ -1158,9 +1288,9 @@ module rgbd_odometry_tb;
     if (sums_frames < target)
       fail($sformatf("commit completed after %0d of %0d sums frames, before the alignment ended", pose_count - (target - sums_frames), pose_count));
     wait_frames(target, "alignment with a commit pending");
-    read_expect(ADDR_COMMIT_COUNT, count_before + 16'd1, "commit_count after a commit and an ignored second request");
-    note($sformatf("a commit requested during the alignment stayed pending over %0d status reads until the last sums frame, a second request was ignored", pending_reads));
-    note("a settings write while the commit was pending was dropped and set write_rejected");
+    read_expect(ADDR_COMMIT_COUNT, count_before + 16'd1, "commit_count after a commit and two ignored requests");
+    note($sformatf("a commit requested during the alignment stayed pending over %0d status reads until the last sums frame, later requests were ignored without setting write_rejected", pending_reads));
+    note("settings writes while the commit was pending were dropped, answered with the old value and set write_rejected");
     check_streams_drained("alignment with a commit pending");
     note($sformatf("case %s: %0d sums frames bit-exact across the ring reset, with a wrong tlast on one reference beat", case_name, pose_count));
 
@@ -1178,14 +1308,19 @@ module rgbd_odometry_tb;
 
     // frame_error over both resets
     ring_reset_pulse(RING_RESET_CYCLES);
-    ring_read_after_reset(ADDR_ID, value);
-    if (value !== ID_VALUE) fail($sformatf("id read after a ring reset gave %h", value));
+    ring_read_after_reset(ADDR_STATUS, value);
+    if (value !== 16'h0000) fail($sformatf("status read from the first cycle after a ring reset gave %h, expected the zeroed copy", value));
+    read_expect(ADDR_ID, ID_VALUE, "id after a ring reset");
     status_settle();
     check_status(16'h0381, 16'h0200, "after a ring reset");
+    read_expect(ADDR_COMMIT_COUNT, 16'h0, "commit_count after a ring reset");
+    commit_and_wait("commit after a ring reset");
     core_reset_pulse(CORE_RESET_CYCLES);
     status_settle();
     check_status(16'h0381, 16'h0000, "after a core reset");
-    note("frame_error kept over a ring reset and cleared by a core reset");
+    read_expect(ADDR_COMMIT_COUNT, 16'h1, "commit_count after a core reset");
+    note("frame_error zero in the first status read after a ring reset, back with the next sample, cleared by a core reset");
+    note("commit_count cleared by a ring reset, counting from zero after it, kept over a core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1318,7 +1453,7 @@ module rgbd_odometry_tb;
       end
       ring_reset_pulse(RING_RESET_CYCLES);
       ring_read_after_reset(ADDR_STATUS, value);
-      if (value[STATUS_PENDING] !== 1'b0 || value[STATUS_REJECTED] !== 1'b0)
+      if (value !== 16'h0000)
         fail($sformatf("status %h in the first read after a ring reset %0d cycles into a commit", value, offset));
       target = sums_frames + 1;
       @(negedge clk);
@@ -1342,8 +1477,8 @@ module rgbd_odometry_tb;
     // Shadow settings after the resets
     core_reset_pulse(CORE_RESET_CYCLES);
     for (int address = 0; address < 256; address++) begin
-      if (shadow_written[address] && answer_is_data(address[7:0], shadow_value[address]))
-        read_expect(address[7:0], shadow_value[address], "settings after eight ring resets with words offered during them");
+      if (shadow_written[address] && is_settings_address(address[7:0]))
+        read_expect(address[7:0], stored_value(address[7:0], shadow_value[address]), "settings after eight ring resets with words offered during them");
     end
     commit_and_wait("settings after the ring resets");
     note($sformatf("settings of case %s read back unchanged after the ring resets, and a later commit completed", case_name));
@@ -1437,6 +1572,13 @@ module rgbd_odometry_tb;
     sums_random = 32'h27D4_EB2F ^ (seed * 7);
     $display("run test=%s case=%s seed=%0d gaps=%0d, clk %0.3f ns, ring_clk 10 ns", test_name, case_name, seed, gaps, period_ns);
     if (gaps != 0) gaps_on();
+
+    // At L0 a reference row takes about 1920 cycles and the target runs 13 rows ahead, so a stall
+    // of 9000 cycles holds the pass for about 5000.
+    if (test_name == "band_l0") begin
+      tgt_stall_rows = 60;
+      tgt_stall_cycles = 9000;
+    end
 
     case (test_name)
       "workload": test_single_case(gaps == 0);
