@@ -95,8 +95,8 @@ Second review
    * - D2
      - serious
      - Pixels of reference row y-1 are still in the pipeline when row y+13 overwrites the slot of row y-13, so a late pixel samples the new row.
-     - Row y+13 (y+26 at L1) is written only once the last pixel of row y-1 has read, and a pass's load starts only after the previous pass's last read.
-     - ``test=band_l0`` (no target stall); late target rows are not yet run in the testbench
+     - Row y+13 (y+26 at L1) is written only once the last pixel of row y-1 has read, and a pass's load starts only after the previous pass's last read. Reference row y also waits until target row y+12 (y+25) is in, so a slow target stream cannot leave a pixel sampling a slot's old row.
+     - ``test=band_l0`` (band edges, and the target stream stopped for 9,000 cycles every 60 rows; the L1 hold is not run)
    * - D3
      - serious
      - A ring write made while a commit waits for the end of an alignment is lost without a sign.

@@ -101,9 +101,12 @@ proc find_port {name} {
 
 # The legalizer keeps every cell out of a region that it is not a member of.
 # Cells that the flow adds (port and repair buffers) and loose top-level
-# cells join the group of the region that they were placed in.
+# cells join the group of the region that they were placed in. Repair also
+# drops buffers over the macros, far from any free row, and those join the
+# nearest region within 30 um.
 proc adopt_region_cells {} {
   set block [ord::get_db_block]
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
   set boxes {}
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
@@ -111,17 +114,38 @@ proc adopt_region_cells {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    set over_macro 0
+    foreach macro $macros {
+      if {$x >= [$macro xMin] && $x < [$macro xMax] && $y >= [$macro yMin] && $y < [$macro yMax]} {
+        set over_macro 1
+      }
+    }
+    set best ""
+    set best_distance $reach
     foreach box $boxes {
       lassign $box x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
-        break
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      set distance [expr {max($dx, $dy)}]
+      if {$distance == 0 || ($over_macro && $distance < $best_distance)} {
+        set best $group
+        set best_distance $distance
       }
+      if {$distance == 0} break
+    }
+    if {$best ne ""} {
+      $best addInst $inst
+      incr adopted
     }
   }
   puts "cells that joined a region: $adopted"
