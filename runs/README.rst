@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Figures
+come from the reports of the run named in the first column, in ``build/`` of
+the commit given. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates and the specification's uncertainty, before the clock tree.
+
+=====  ==========  ==============  =========  ========  ========  =======  ========  =====  ==========
+Run    Commit      Stage reached   Cells      Area um2  WNS ps    TNS ns   Hold ps   Ovfl   DRC
+=====  ==========  ==============  =========  ========  ========  =======  ========  =====  ==========
+S1     b5c9d40     synthesis       112,657    14,921    .         .        .         .      .
+S2     9bd5ac7     synthesis       130,520    16,624    .         .        .         .      .
+P1     9bd5ac7     detailed place  failed     .         .         .        .         .      .
+=====  ==========  ==============  =========  ========  ========  =======  ========  =====  ==========
+
+Cells are those of ``synth_units.txt`` (all units, buffers and ties
+included) and area is their standard-cell area without the macros (8 x
+1,404.5 um2). A dot means the stage did not produce the figure.
+
+Records
+-------
+
+* ``synthesis.rst``: S1 and S2, the cell count against the plan and the
+  choice of ``LANES``.
+* ``placement.rst``: P1, the first placement of the full design.

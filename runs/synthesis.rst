@@ -1,0 +1,61 @@
+Synthesis runs S1 and S2
+========================
+
+S1 was the first synthesis of the whole design at ten lanes (commit b5c9d40),
+with Yosys's Sklansky adder map and ABC's default script at a 1,000 ps target.
+S2 (commit 9bd5ac7) followed the unit timing studies, with the Kogge-Stone map
+and a delay-oriented ABC script (``flow/abc_speed.abc``), and after the
+Jacobian was rescheduled onto nine multipliers and the reciprocal deepened to
+four stages.
+
+Cause and fix
+-------------
+
+Mapped unit by unit at SS before placement, S1's settings turned the prefix
+adders back into ripple chains. A bare 56-bit register-to-register add came
+out at 1,463 ps and the lane loop at 1,177 ps, against 577 ps for the same
+lane with the delay-oriented script. The script costs about 30% more cells in
+the arithmetic units, which the Jacobian's rescheduling (30,922 to 19,573
+cells in the unit study) partly paid back.
+
+=====================  ==========  ==========
+Unit                   S1 cells    S2 cells
+=====================  ==========  ==========
+10 lanes               20,661      31,653
+jacobian               27,545      24,090
+warp (with reciprocal) 18,703      21,028
+residual_weight        13,492      18,052
+pass_sequencer         11,203      12,768
+sample                 10,365      11,263
+register_ring          4,408       4,773
+band_writer            3,053       3,478
+target_store           2,292       2,292
+stream_input           901         1,089
+all                    112,657     130,520
+=====================  ==========  ==========
+
+S2 has 15,407 flip-flops (12 of them in synchronizers), 67 clock gates and
+the eight macros. Its standard-cell area is 16,290 um2 (Yosys ``stat``,
+macros apart), so 52% utilization gives a core of 468.7 x 113.9 um and a die
+of 473.0 x 118.3 um.
+
+Lane count
+----------
+
+The specification asks for the lane count within 7 to 14 that comes nearest
+52,000 cells. Every count in that range is well above it: at seven lanes S2
+would still hold about 120,000 cells. The throughput limit of 6.3 cycles a
+pixel needs at most three sums a lane, which is ten lanes or more (seven to
+nine lanes take eight cycles a pixel, 8.06 measured at seven). Ten lanes is
+therefore the count that meets the throughput limit with the fewest cells, and
+the design stays at ten.
+
+What is open
+------------
+
+The block is 2.5 times the planned cell count. The datapath units carry most
+of it: the Jacobian, the warp and the residual unit hold their pixel's fields
+for the whole slot, and their Booth multipliers are mapped to plain gates.
+This stays an open item of the trial netlist. S2's logic cells are within the
+1.5 x 104,000 that the size check allows, but above the 104,000 that the
+specification's limits file states as its ceiling.
