@@ -99,14 +99,24 @@ proc find_port {name} {
   return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
 }
 
-# The legalizer keeps every cell out of a region that it is not a member of.
-# Cells that the flow adds (port and repair buffers) and loose top-level
-# cells join the group of the region that they were placed in. Repair also
-# drops buffers over the macros, far from any free row, and those join the
-# nearest region within 30 um.
-proc adopt_region_cells {} {
+# The placers keep every cell out of a region that it is not a member of,
+# and the spine and lane regions fill the core between the macro groups.
+# So each cell outside all groups (port and repair buffers, top-level glue)
+# is first moved to the nearest point of the core that no macro or halo
+# covers, and then joins the region that this point lies in, if any.
+proc settle_loose_cells {} {
   set block [ord::get_db_block]
-  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set core [$block getCoreArea]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
   set boxes {}
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
@@ -114,39 +124,71 @@ proc adopt_region_cells {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [$inst getBBox]
-    }
-  }
+
+  set moved 0
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set over_macro 0
-    foreach macro $macros {
-      if {$x >= [$macro xMin] && $x < [$macro xMax] && $y >= [$macro yMin] && $y < [$macro yMax]} {
-        set over_macro 1
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+    } else {
+      # an unplaced port buffer starts at its port
+      set x [$core xMin]
+      set y [$core yMin]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+          lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+          break
+        }
       }
     }
-    set best ""
-    set best_distance $reach
+    set x0 $x
+    set y0 $y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x + $width > $kx0 && $x < $kx1 && $y + $height > $ky0 && $y < $ky1} {
+        set best ""
+        foreach candidate [list [list [expr {$kx0 - $width}] $y] [list $kx1 $y] [list $x $ky1]] {
+          lassign $candidate cx cy
+          if {$cx < [$core xMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax]} continue
+          set clear 1
+          foreach other $keepouts {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$cx + $width > $ox0 && $cx < $ox1 && $cy + $height > $oy0 && $cy < $oy1} {
+              set clear 0
+            }
+          }
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$clear && ($best eq "" || $distance < [lindex $best 2])} {
+            set best [list $cx $cy $distance]
+          }
+        }
+        if {$best ne ""} {
+          lassign $best x y
+        }
+        break
+      }
+    }
+    if {$x != $x0 || $y != $y0 || ![$inst isPlaced]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    # within a micron of a region counts as inside, for the sliver that
+    # snapping leaves between a region and a halo
     foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
-      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-      set distance [expr {max($dx, $dy)}]
-      if {$distance == 0 || ($over_macro && $distance < $best_distance)} {
-        set best $group
-        set best_distance $distance
+      lassign $box bx0 by0 bx1 by1 group
+      if {$x >= $bx0 - $dbu && $x < $bx1 + $dbu && $y >= $by0 - $dbu && $y < $by1 + $dbu} {
+        $group addInst $inst
+        incr adopted
+        break
       }
-      if {$distance == 0} break
-    }
-    if {$best ne ""} {
-      $best addInst $inst
-      incr adopted
     }
   }
-  puts "cells that joined a region: $adopted"
+  puts "loose cells: $moved moved into the free core, $adopted joined a region"
 }

@@ -13,7 +13,7 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 repair_design
 
-adopt_region_cells
+settle_loose_cells
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -24,7 +24,7 @@ unset_dont_use $slvt
 set_cells_dont_use
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
-adopt_region_cells
+settle_loose_cells
 detailed_placement
 optimize_mirroring
 set violations [check_placement -verbose]

@@ -230,8 +230,8 @@ if {$needed > $room} {
 
 set spine_x0 [snap [expr {$spine_center - $spine_width / 2}] $core_x0 $site_width]
 set spine_x1 [snap [expr {$spine_center + $spine_width / 2}] $core_x0 $site_width]
-set west_x0 [expr {max([snap [expr {$spine_x0 - $west_width}] $core_x0 $site_width], [snap $middle_x0 $core_x0 $site_width])}]
-set east_x1 [expr {min([snap [expr {$spine_x1 + $east_width}] $core_x0 $site_width], [snap_down $middle_x1 $core_x0 $site_width])}]
+set west_x0 [expr {max([snap [expr {$spine_x0 - $west_width}] $core_x0 $site_width], [snap_down $middle_x0 $core_x0 $site_width])}]
+set east_x1 [expr {min([snap [expr {$spine_x1 + $east_width}] $core_x0 $site_width], [snap $middle_x1 $core_x0 $site_width])}]
 
 proc make_region {name box members} {
   global block dbu unit_insts

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 
 # Port buffers
 buffer_ports
+settle_loose_cells
 
 # Placement
 set options {}

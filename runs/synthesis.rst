@@ -18,21 +18,21 @@ lane with the delay-oriented script. The script costs about 30% more cells in
 the arithmetic units, which the Jacobian's rescheduling (30,922 to 19,573
 cells in the unit study) partly paid back.
 
-=====================  ==========  ==========
-Unit                   S1 cells    S2 cells
-=====================  ==========  ==========
-10 lanes               20,661      31,653
-jacobian               27,545      24,090
-warp (with reciprocal) 18,703      21,028
-residual_weight        13,492      18,052
-pass_sequencer         11,203      12,768
-sample                 10,365      11,263
-register_ring          4,408       4,773
-band_writer            3,053       3,478
-target_store           2,292       2,292
-stream_input           901         1,089
-all                    112,657     130,520
-=====================  ==========  ==========
+========================  ==========  ==========
+Unit                      S1 cells    S2 cells
+========================  ==========  ==========
+10 lanes                  20,661      31,653
+jacobian                  27,545      24,090
+warp (with reciprocal)    18,703      21,028
+residual_weight           13,492      18,052
+pass_sequencer            11,203      12,768
+sample                    10,365      11,263
+register_ring             4,408       4,773
+band_writer               3,053       3,478
+target_store              2,292       2,292
+stream_input              901         1,089
+all                       112,657     130,520
+========================  ==========  ==========
 
 S2 has 15,407 flip-flops (12 of them in synchronizers), 67 clock gates and
 the eight macros. Its standard-cell area is 16,290 um2 (Yosys ``stat``,
