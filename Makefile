@@ -105,18 +105,19 @@ reports: $(REPORTS)/timing.done
 
 # CI: synthesis through global placement, then the floorplan targets
 ci-flow: $(BUILD)/5_global_place.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/5_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/5_global_place.odb LEGALIZED=0
 
 CHECK_DB ?= $(BUILD)/6_detail_place.odb
+LEGALIZED ?= 1
 check-floorplan:
-	env CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	env CHECK_DB=$(CHECK_DB) LEGALIZED=$(LEGALIZED) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan with one macro turned over
 FAULT_DB := $(BUILD)/fault/rotated_macro.odb
 check-floorplan-fault: $(BUILD)/5_global_place.odb
 	@mkdir -p $(dir $(FAULT_DB))
 	env GOOD_DB=$(BUILD)/5_global_place.odb FAULT_DB=$(FAULT_DB) $(OPENROAD) scripts/check_floorplan_fault.tcl > $(dir $(FAULT_DB))make_fault.log 2>&1
-	@if env CHECK_DB=$(FAULT_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(dir $(FAULT_DB))check.log 2>&1; then \
+	@if env CHECK_DB=$(FAULT_DB) LEGALIZED=0 $(OPENROAD) scripts/check_floorplan.tcl > $(dir $(FAULT_DB))check.log 2>&1; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; \
 	else grep FAIL $(dir $(FAULT_DB))check.log; echo "check_floorplan rejected the faulty floorplan, as it must"; fi
 

@@ -191,4 +191,23 @@ proc settle_loose_cells {} {
     }
   }
   puts "loose cells: $moved moved into the free core, $adopted joined a region"
+
+  # Global placement leaves a few members just outside small regions, and
+  # the legalizer gives up a whole group when one member is out of reach.
+  set clamped 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [[lindex [$region getGroups] 0] getInsts] {
+      if {[$inst isFixed]} continue
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr clamped
+      }
+    }
+  }
+  puts "region members moved inside their region: $clamped"
 }

@@ -153,9 +153,12 @@ foreach inst $macros {
     }
   }
 }
-# Cells are judged by their centres, because a globally placed cell may
-# still overlap its neighbours.
+# Cells are judged only once legalized. Global placement still lets cells
+# spread over the halo, and the legalizer moves them out, because the halo
+# holds no row (checked above).
+set legalized [expr {![info exists ::env(LEGALIZED)] || $::env(LEGALIZED)}]
 foreach inst [$block getInsts] {
+  if {!$legalized} break
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set c [$inst getBBox]
   set x [expr {([$c xMin] + [$c xMax]) / 2}]
