@@ -15,7 +15,7 @@ THREADS  := 4
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS    := yosys
 
-.PHONY: ci all synth floorplan place reports ci-flow check-floorplan check-floorplan-fault clean FORCE
+.PHONY: ci picture all synth floorplan place reports ci-flow check-floorplan check-floorplan-fault clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, never for a date
@@ -120,6 +120,12 @@ check-floorplan-fault: $(BUILD)/5_global_place.odb
 	@if env CHECK_DB=$(FAULT_DB) LEGALIZED=0 $(OPENROAD) scripts/check_floorplan.tcl > $(dir $(FAULT_DB))check.log 2>&1; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; \
 	else grep FAIL $(dir $(FAULT_DB))check.log; echo "check_floorplan rejected the faulty floorplan, as it must"; fi
+
+# Layout picture for the README, cells coloured by unit
+PICTURE_DB ?= $(BUILD)/6_detail_place.odb
+picture:
+	env PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) flow/picture.tcl
+	python3 scripts/layout_png.py $(REPORTS)/layout_boxes.txt runs/layout.png
 
 # Continuous integration: model, sign-off's function checks, the flow
 # through global placement, the early sign-off checks and the floorplan check

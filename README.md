@@ -7,7 +7,10 @@ solver the 28 normal-equation totals of every iteration. It is one flat ASAP7
 block at 1.0 GHz with eight `fakeram_256x128` macros holding the target level,
 placed between the depth ISP (south) and the pose solver (north).
 
-![Placed layout](runs/layout.png)
+![Global placement of run P1, cells coloured by unit](runs/layout.png)
+
+Global placement of run P1 (`runs/placement.rst`): macros at both ends, the
+lanes against the spine, the datapath units in the spine.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the datapath arithmetic (`doc/arithmetic.rst`),
@@ -17,19 +20,21 @@ integration notes (`doc/integration.rst`) and the design review
 ## Status
 
 The RTL is complete at full size (ten lanes) and matches the reference model
-bit for bit in the testbench. The flow runs from synthesis to detailed
-placement. Timing is not closed and the block is not signed off. What is open
-is listed below the table and in `signoff/pending`.
+bit for bit in the testbench. The flow runs from synthesis through global
+placement; detailed placement of the full design still fails to legalize
+(`runs/placement.rst`), so no placed timing exists yet. The block is not
+signed off. What is open
+is listed below the table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 52,000 | see `runs/README.rst` | synthesis, `runs/README.rst` |
-| Throughput | at most 6.3 cycles a pixel | 6.065 | `test=workload`, `signoff --only bench` |
-| Testbench | every sums beat bit-exact | 6 of 6 runs pass | `signoff --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | 45 caught of 53 drawn, 2 known survivors | `signoff --only mutants` |
-| Core clock | 1.0 GHz at SS with OCV | see `runs/README.rst` | placement, `runs/README.rst` |
-| SLVT share | at most 28% | see `runs/README.rst` | placement |
-| Utilization | 52% at floorplan | 52.0% | floorplan |
+| Cells | about 52,000 | 130,520 (open) | S2, commit 9bd5ac7 |
+| Throughput | at most 6.3 cycles a pixel | 6.065 | `test=workload`, commit daa8e03 |
+| Testbench | every sums beat bit-exact | 6 of 6 runs pass | `signoff --only design,bench`, commit daa8e03 |
+| Mutants | 26 of 30, 14 of 20 control | PASS: 45 caught, 3 hung, 3 equivalent, 2 survivors | `signoff --only mutants`, commit daa8e03 |
+| Core clock | 1.0 GHz at SS with OCV | not measured after placement | P1 stopped in detailed placement |
+| SLVT share | at most 28% | 0% at synthesis (LVT only) | S2 |
+| Utilization | 52% at floorplan | 52.0%, die 473.04 x 118.26 um | P1 |
 | Static IR drop | at most 3% a rail | not run | |
 
 ## Tools
@@ -62,3 +67,17 @@ fault. `.ci/run` installs what it needs and calls it.
 `build/` holds every checkpoint and report, and a stage is redone when the
 content of its inputs changes. `python3 tests/gen_cases.py` regenerates the
 committed test cases.
+
+## Open
+
+- Cell count: 130,520 against a plan of about 52,000 (`runs/synthesis.rst`).
+- Detailed placement of the full design does not legalize yet, so placed
+  timing at SS, the lane-loop path group and its Vt mix, the SLVT share after
+  repair, the placed density map and the global-route congestion map are not
+  measured (`runs/placement.rst`).
+- Several datapath stages measure 650 to 860 ps at SS before placement (the
+  Jacobian's add-and-clamp stages, two residual stages), which will not meet
+  1.0 GHz once placed with OCV and scan flops.
+- Clock tree, routing, GDS, the whole sign-off run, coverage and gate-level
+  simulation have not been run. Known mutation survivors are listed in
+  `tb/README.rst`.
