@@ -73,7 +73,9 @@ export SCAN_CHAINS   := 9
 
 # Placement
 export PLACE_DENSITY   := 0.60
-export TIMING_DRIVEN   := 1
+# Timing-driven global placement spent over 55 minutes in its own repair
+# passes at 130,000 cells, so timing is repaired after global placement.
+export TIMING_DRIVEN   := 0
 export SETUP_MARGIN    := 0.0
 export SLVT_CAP        := 0.28
 
