@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(MACRO)} {
     puts "turning [$inst getName] from [$inst getOrient] to R180"
+    # The floorplan fixes macros, so release it before turning it
+    $inst setPlacementStatus PLACED
     $inst setOrient R180
     break
   }
