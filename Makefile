@@ -89,7 +89,7 @@ $(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call run,6_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # 7. Timing and utilization reports, both modes
-$(eval $(call stamp,reports,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT),REPORT_PATHS SLVT_CAP))
+$(eval $(call stamp,reports,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT),REPORT_PATHS SLVT_CAP LANE_SUMS))
 $(REPORTS)/timing.done: $(STAMPS)/reports.sha
 	$(call start_log,7_reports_func)
 	$(call run,7_reports_func,env MODE=func $(OPENROAD) flow/report.tcl)

@@ -99,8 +99,7 @@ proc find_port {name} {
   return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
 }
 
-# The placers keep every cell out of a region that it is not a member of,
-# and the spine and lane regions fill the core between the macro groups.
+# The placers keep every cell out of a region that it is not a member of.
 # So each cell outside all groups (port and repair buffers, top-level glue)
 # is first moved to the nearest point of the core that no macro or halo
 # covers, and then joins the region that this point lies in, if any.

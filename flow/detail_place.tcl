@@ -27,9 +27,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 settle_loose_cells
 detailed_placement
 optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations} {
-  fail "$violations placement violations"
+if {[catch {check_placement -verbose} error]} {
+  fail "placement is not legal: $error"
 }
 estimate_parasitics -placement
 report_worst_slack -max

@@ -162,6 +162,9 @@ foreach inst [$block getInsts] {
 # Lanes 0 to ceil(L/2)-1 sit west of the spine and the rest east, each
 # lane a band across its side, against the spine. Widths follow the
 # synthesized area at LOCAL_DENSITY over the full core height.
+# The lanes and the bank channels are fenced. The spine is not: it is held
+# in the middle by the lane fences on either side, and a fence of its size
+# (about 100,000 cells) made detailed placement 50 times slower.
 set lanes {}
 set store {}
 foreach unit $units {
@@ -250,8 +253,6 @@ proc make_region {name box members} {
   }
 }
 
-make_region spine [list $spine_x0 $core_y0 $spine_x1 $core_y1] $spine_units
-
 # Bands are stacked from the south, sized by each lane's own area.
 foreach {side lanes_here x0 x1} [list west $west_lanes $west_x0 $spine_x0 east $east_lanes $spine_x1 $east_x1] {
   set y $core_y0
@@ -271,31 +272,47 @@ foreach {side lanes_here x0 x1} [list west $west_lanes $west_x0 $spine_x0 east $
 # Each bank's read select, read register and macro clock gates sit in the
 # pin channel between its two macros. Synthesis names these cells after the
 # store's ports rather than the bank, so they are found by connection: the
-# store's cells within two steps of the bank's macros, leaving out nets of
-# wide fanout such as the clock and scan enable.
+# store's cells on the macros' read data and clock pins, and the cells that
+# those drive. Address and write logic stays free, because the write
+# acknowledge returns to the band writer in the same cycle.
 set store_cells [dict create]
 foreach inst [dict get $unit_insts [lindex $store 0]] {
   dict set store_cells $inst 1
 }
-set owner [dict create]
-foreach bank {0 1 2 3} {
-  set front [list [$block findInst [dict get $bank_macros $bank 0]] [$block findInst [dict get $bank_macros $bank 1]]]
-  for {set step 0} {$step < 2} {incr step} {
-    set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] {
-          set cell [$other getInst]
-          if {[dict exists $store_cells $cell] && ![dict exists $owner $cell]} {
-            dict set owner $cell $bank
-            lappend next $cell
-          }
-        }
+proc store_cells_on {net} {
+  global store_cells
+  set found {}
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $store_cells [$iterm getInst]]} {
+        lappend found [$iterm getInst]
       }
     }
-    set front $next
+  }
+  return $found
+}
+set owner [dict create]
+foreach bank {0 1 2 3} {
+  set first_step {}
+  foreach half {0 1} {
+    foreach iterm [[$block findInst [dict get $bank_macros $bank $half]] getITerms] {
+      if {[string match {rd_out*} [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "clk"} {
+        lappend first_step {*}[store_cells_on [$iterm getNet]]
+      }
+    }
+  }
+  set members $first_step
+  foreach inst $first_step {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend members {*}[store_cells_on [$iterm getNet]]
+      }
+    }
+  }
+  foreach inst $members {
+    if {![dict exists $owner $inst]} {
+      dict set owner $inst $bank
+    }
   }
 }
 foreach bank {0 1 2 3} {
@@ -404,6 +421,8 @@ puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report ""
 puts $report [format "%-12s %9s %9s %9s %9s %10s %8s" region x0 y0 x1 y1 cells_um2 density]
+puts $report [format "%-12s %9.3f %9.3f %9.3f %9.3f %10.1f %7.1f%%   (no fence)" spine $spine_x0 $core_y0 $spine_x1 $core_y1 \
+  [area_of $spine_units] [expr {100.0 * [area_of $spine_units] / (($spine_x1 - $spine_x0) * $core_height)}]]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set area 0.0

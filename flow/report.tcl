@@ -9,21 +9,67 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Lane loop group: every path into a lane's sum registers
+# Lane loop group: every path into a lane's sum registers, which are found
+# by name (LANE_SUMS) and must each sit on a one-cycle loop, their output
+# reaching their own D input through logic alone.
+proc is_flop {inst} {
+  return [string match *DF* [[$inst getMaster] getName]]
+}
+proc on_loop {flop} {
+  set seen [dict create]
+  set front [list [[$flop findITerm QN] getNet]]
+  while {[llength $front] && [dict size $seen] < 4000} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $flop && [[$iterm getMTerm] getName] eq "D"} {
+          return 1
+        }
+        if {[dict exists $seen $inst] || [is_flop $inst] || [[$inst getMaster] isBlock]} continue
+        dict set seen $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
 set lane_paths [module_paths $::env(LANE_MODULE)]
 set sum_cells {}
+set off_loop {}
 foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
   set name [rtl_name $inst]
-  if {![string match $::env(LANE_SUMS) $name] || ![string match *DF* [[$inst getMaster] getName]]} continue
+  set named 0
+  foreach pattern $::env(LANE_SUMS) {
+    if {[string match $pattern $name]} {
+      set named 1
+    }
+  }
+  if {!$named} continue
   foreach path $lane_paths {
     if {[string first "$path." $name] == 0} {
       lappend sum_cells [sta::find_instance [$inst getName]]
+      if {![on_loop $inst]} {
+        lappend off_loop $name
+      }
       break
     }
   }
 }
 if {[llength $sum_cells] == 0} {
-  fail "no lane sum registers match $::env(LANE_SUMS)"
+  fail "no lane register matches $::env(LANE_SUMS)"
+}
+if {[llength $off_loop]} {
+  fail "[llength $off_loop] lane sum registers are on no loop: [lrange $off_loop 0 4]"
 }
 group_path -name lane_loop -to $sum_cells
 
@@ -48,26 +94,38 @@ foreach corner $corners {
 }
 
 # Lane loop at each corner, and its cells by Vt
+# A search frees the paths of the one before, so each is read at once.
+# In shift mode the scan muxes cut the loop, which then has no timed path.
+proc slack_ps {end} {
+  if {$end eq "" || [catch {expr {[$end slack] * 1e12}} slack] || abs($slack) > 1e6} {
+    return "none"
+  }
+  return [format %.1f $slack]
+}
 set loop_cells [dict create]
 foreach corner $corners {
   set ends [find_timing_paths -path_group lane_loop -path_delay max -scenes $corner \
     -group_path_count [llength $sum_cells] -endpoint_path_count 1 -sort_by_slack]
-  set hold_ends [find_timing_paths -path_group lane_loop -path_delay min -scenes $corner \
-    -group_path_count 1 -sort_by_slack]
-  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : "nan"}]
-  set worst_hold [expr {[llength $hold_ends] ? [[lindex $hold_ends 0] slack] * 1e12 : "nan"}]
-  note [format "%-3s lane_loop setup WNS %8.1f ps  hold WNS %8.1f ps  (%d endpoints)" \
-    $corner $worst $worst_hold [llength $ends]]
+  set count [llength $ends]
+  set worst [slack_ps [lindex $ends 0]]
   if {$corner eq "ss"} {
     foreach end $ends {
       foreach pin [[$end path] pins] {
         set inst [$pin instance]
         if {$inst ne "NULL"} {
-          dict set loop_cells [get_full_name $inst] [get_property [$inst cell] name]
+          dict set loop_cells [get_full_name $inst] [get_property $inst ref_name]
         }
       }
     }
   }
+  set hold_ends [find_timing_paths -path_group lane_loop -path_delay min -scenes $corner \
+    -group_path_count 1 -sort_by_slack]
+  set worst_hold [slack_ps [lindex $hold_ends 0]]
+  set loops [find_timing_paths -from $sum_cells -to $sum_cells -path_delay max -scenes $corner \
+    -group_path_count 1 -sort_by_slack]
+  set worst_loop [slack_ps [lindex $loops 0]]
+  note [format "%-3s lane_loop setup WNS %8s ps  hold WNS %8s ps  (%d endpoints), sum to sum %8s ps" \
+    $corner $worst $worst_hold $count $worst_loop]
 }
 
 proc vt_of {master} {
@@ -136,6 +194,9 @@ foreach corner $corners {
 puts $out "\n==== ss setup, lane_loop"
 puts $out [captured report_checks -path_delay max -scenes ss -path_group lane_loop -group_path_count 3 \
   -fields $fields -digits 1]
+puts $out "\n==== ss setup, lane loop from sum to sum"
+puts $out [captured report_checks -path_delay max -scenes ss -from $sum_cells -to $sum_cells \
+  -group_path_count 1 -fields $fields -digits 1]
 puts $out "\n==== ff hold"
 puts $out [captured report_checks -path_delay min -scenes ff -group_path_count $::env(REPORT_PATHS) -digits 1]
 puts $out "\n==== ss endpoints"

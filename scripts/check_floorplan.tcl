@@ -306,6 +306,34 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The next scan flop or the scan output behind a net, through the buffers
+# that repair put on the chain
+proc next_hop {net out} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      if {[lsearch -exact [$net getBTerms] $out] >= 0} {
+        return [list out $out]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return {none {}}
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -343,29 +371,19 @@ if {!$stitched} {
     set mixed {}
     set ended 0
     for {set step 0} {$step < 100000} {incr step} {
-      if {[lsearch -exact [$net getBTerms] $out] >= 0} {
+      lassign [next_hop $net $out] kind hop
+      if {$kind eq "out"} {
         set ended 1
         break
       }
-      set next ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$inst findITerm QN]
-          dict incr on_chain [$inst getName]
-          incr length
-          set root [clock_root [$inst findITerm CLK]]
-          if {$root ne $wanted} {
-            lappend mixed "[rtl_name $inst] on $root"
-          }
-          break
-        } elseif {[string match BUF* $master] || [string match HB* $master]} {
-          set next [$inst findITerm Y]
-        }
+      if {$kind ne "flop"} break
+      dict incr on_chain [$hop getName]
+      incr length
+      set root [clock_root [$hop findITerm CLK]]
+      if {$root ne $wanted} {
+        lappend mixed "[rtl_name $hop] on $root"
       }
-      if {$next eq ""} break
-      set net [$next getNet]
+      set net [[$hop findITerm QN] getNet]
     }
     lappend lengths $length
     check [expr {$ended && $length > 0}] "chain $chain runs from scan_in to scan_out ($length flops)"
