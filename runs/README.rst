@@ -14,7 +14,8 @@ S2     9bd5ac7     synthesis       130,520    16,624    .         .        .    
 P1     9bd5ac7     detailed place  failed     .         .         .        .         .      .
 =====  ==========  ==============  =========  ========  ========  =======  ========  =====  ==========
 
-Cells are those of ``synth_units.txt`` (all units, buffers and ties
+P2's cells are those after repair and its area includes taps. Its hold figure
+is the worst at SS (0.5 ps at FF). Cells of S1, S2 and P1 are those of ``synth_units.txt`` (all units, buffers and ties
 included) and area is their standard-cell area without the macros (8 x
 1,404.5 um2). A dot means the stage did not produce the figure.
 
@@ -23,4 +24,5 @@ Records
 
 * ``synthesis.rst``: S1 and S2, the cell count against the plan and the
   choice of ``LANES``.
-* ``placement.rst``: P1, the first placement of the full design.
+* ``placement.rst``: P1, the first placement of the full design, and P2,
+  the first that completed detailed placement.

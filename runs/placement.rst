@@ -1,5 +1,5 @@
-Placement run P1
-================
+Placement runs P1 and P2
+========================
 
 P1 took the S2 netlist (130,520 cells, commit 9bd5ac7, flow of commit
 be27278 and the fixes below) through floorplan, scan swap, power grid and
@@ -46,9 +46,45 @@ The spine's fence is the likely cause again, since the Jacobian's repaired
 cells must fit inside it at 48.6% local density plus repair. Global placement
 overflow ended at 0.634 at a target density of 0.60.
 
+P2
+--
+
+P2 (commit c589fd4) keeps the lane fences and the bank channel fences but
+drops the spine fence, which made repair and legalization take 858 s instead
+of 18 s. Detailed placement then completes, and the picture in
+``layout.png`` is P2's. Timing is with ideal clocks and placement parasitics,
+scan flops, clock gates, 5% derates and the specification's uncertainty.
+
+========================  ===========  ==========  ==========
+Figure (mode func)        SS           TT          FF
+========================  ===========  ==========  ==========
+setup WNS                 -0.3 ps      152.2 ps    245.2 ps
+setup TNS                 -0.3 ps      0           0
+hold WNS                  11.8 ps      6.6 ps      0.5 ps
+lane_loop setup WNS       222.2 ps     443.5 ps    549.8 ps
+lane_loop sum to sum      282.0 ps     484.2 ps    607.6 ps
+========================  ===========  ==========  ==========
+
+Before setup repair the worst slack at SS was -376 ps. The lane_loop group
+(1,568 endpoints) has 3,513 cells: 3,509 LVT, 3 RVT, no SLVT. Of all 133,399
+cells 513 are SLVT (0.4%, against the 28% cap). Utilization after placement
+is 55.6%. There are no unconstrained endpoints in func mode and no constraint
+that matches nothing in either mode. Shift mode has +701.4 ps of setup slack
+at SS. Its report lists 8,774 endpoints as unconstrained, mostly registers
+behind clock gates whose test enable is held at 1, which OpenSTA does not
+time; sign-off times those itself.
+
+Nine of the ten worst paths run from ``u_sequencer.sums_lane[1]`` to
+``sums_data``: about 330 ps of their 947 ps is wire on the lane read-out
+select that spans both lane groups, so that select needs a pipeline stage in
+the RTL. The combinational ``wr_ack`` return from the store to the band
+writer is the next.
+
 What went unchecked
 -------------------
 
-No placed timing exists yet, so the setup slack at SS, the lane-loop path
-group, the SLVT share and the placed density map (review finding R7) are not
-measured. The congestion map at global route (R6) was not run.
+The setup-repair margin is 0, so the clock tree will take from P2's slack.
+The lane and spine regions run at about 47% local density instead of 45%,
+because at 45% they need 293.5 um between the macro groups and get 278.7 um.
+The placed density map (review finding R7) and the congestion map at global
+route (R6) were not made. Nothing ran past placement.

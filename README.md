@@ -7,9 +7,9 @@ solver the 28 normal-equation totals of every iteration. It is one flat ASAP7
 block at 1.0 GHz with eight `fakeram_256x128` macros holding the target level,
 placed between the depth ISP (south) and the pose solver (north).
 
-![Global placement of run P1, cells coloured by unit](runs/layout.png)
+![Detailed placement of run P2, cells coloured by unit](runs/layout.png)
 
-Global placement of run P1 (`runs/placement.rst`): macros at both ends, the
+Detailed placement of run P2 (`runs/placement.rst`): macros at both ends, the
 lanes against the spine, the datapath units in the spine.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
@@ -20,10 +20,8 @@ integration notes (`doc/integration.rst`) and the design review
 ## Status
 
 The RTL is complete at full size (ten lanes) and matches the reference model
-bit for bit in the testbench. The flow runs from synthesis through global
-placement; detailed placement of the full design still fails to legalize
-(`runs/placement.rst`), so no placed timing exists yet. The block is not
-signed off. What is open
+bit for bit in the testbench. The flow runs from synthesis through detailed
+placement (run P2), with ideal clocks so far. The block is not signed off. What is open
 is listed below the table.
 
 | Target | Specification | Measured | Run |
@@ -32,8 +30,9 @@ is listed below the table.
 | Throughput | at most 6.3 cycles a pixel | 6.065 | `test=workload`, commit daa8e03 |
 | Testbench | every sums beat bit-exact | 6 of 6 runs pass | `signoff --only design,bench`, commit daa8e03 |
 | Mutants | 26 of 30, 14 of 20 control | PASS: 45 caught, 3 hung, 3 equivalent, 2 survivors | `signoff --only mutants`, commit daa8e03 |
-| Core clock | 1.0 GHz at SS with OCV | not measured after placement | P1 stopped in detailed placement |
-| SLVT share | at most 28% | 0% at synthesis (LVT only) | S2 |
+| Core clock | 1.0 GHz at SS with OCV | WNS -0.3 ps placed, ideal clocks | P2, commit c589fd4 |
+| Lane-loop group | own path group | 222 / 444 / 550 ps at SS / TT / FF, all LVT | P2 |
+| SLVT share | at most 28% | 0.4% | P2 |
 | Utilization | 52% at floorplan | 52.0%, die 473.04 x 118.26 um | P1 |
 | Static IR drop | at most 3% a rail | not run | |
 
@@ -71,13 +70,12 @@ committed test cases.
 ## Open
 
 - Cell count: 130,520 against a plan of about 52,000 (`runs/synthesis.rst`).
-- Detailed placement of the full design does not legalize yet, so placed
-  timing at SS, the lane-loop path group and its Vt mix, the SLVT share after
-  repair, the placed density map and the global-route congestion map are not
-  measured (`runs/placement.rst`).
-- Several datapath stages measure 650 to 860 ps at SS before placement (the
-  Jacobian's add-and-clamp stages, two residual stages), which will not meet
-  1.0 GHz once placed with OCV and scan flops.
+- Placed timing is with ideal clocks and a setup-repair margin of 0. The
+  lane read-out select into `sums_data` needs a pipeline stage in the RTL.
+  The placed density map and the global-route congestion map were not made
+  (`runs/placement.rst`).
+- `flow/abc_speed.abc` follows a published ABC delay script closely and is to
+  be replaced by a script of the project's own and measured again.
 - Clock tree, routing, GDS, the whole sign-off run, coverage and gate-level
   simulation have not been run. Known mutation survivors are listed in
   `tb/README.rst`.
