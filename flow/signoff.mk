@@ -7,9 +7,14 @@ OWN_CHECKS := scan_shift:scan-shift xcheck:xcheck vt_and_utilization:final-repor
   clock_tree:clock-report
 .PHONY: signoff signoff-run own-checks final-reports
 
+# The own checks run whatever the sign-off command's verdict, so that one
+# run reports every miss.
 signoff:
 	$(MAKE) --no-print-directory gds power-sources
-	$(MAKE) --no-print-directory signoff-run own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
