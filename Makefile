@@ -295,6 +295,7 @@ lanes:
 	exit $$failed
 
 include flow/signoff.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -100,7 +100,7 @@ committed test cases.
   input stage is far from its tree), which sign-off's clocks check is
   expected to fail. The tree stage adds about 11,000 hold buffers
   (`runs/route.rst`, `runs/signoff.rst`).
-- No ECO stage and no hand-off views (LEF, Liberty, SPEF) are built yet.
+- No ECO stage is built yet. `make views` writes the hand-off views (doc/integration.rst, Hand-off views).
 - The IR-drop figures so far are estimates on P2 at default activity; the
   M8 straps were doubled on that estimate (`doc/plan.rst`, Bump feed).
 - The six bench runs take 49 to 54 s on a loaded machine, above the 40 s of
