@@ -94,11 +94,6 @@ proc rtl_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# Port of a bus bit, whose name the netlist escapes
-proc find_port {name} {
-  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
-}
-
 # The placers keep every cell out of a region that it is not a member of.
 # So each cell outside all groups (port and repair buffers, top-level glue)
 # is first moved to the nearest point of the core that no macro or halo

@@ -100,7 +100,7 @@ proc drives_port {inst} {
 
 proc port_net {name} {
   global block
-  set bterm [find_port $name]
+  set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -131,7 +131,7 @@ foreach flops $chains {
   }
 
   # scan_out leaves its tie cell for the chain's last QN
-  set out [find_port scan_out\[$index\]]
+  set out [$block findBTerm scan_out\[$index\]]
   set tie [$out getNet]
   $out disconnect
   $out connect $previous

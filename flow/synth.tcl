@@ -71,7 +71,10 @@ if {$::env(ABC_SCRIPT) ne ""} {
 }
 abc {*}$script -D $::env(ABC_PERIOD_PS) -constr $out/abc.constr {*}$liberty {*}$dont_use
 
-splitnets -ports
+# One-bit nets, and one-bit ports on the units. The top keeps its buses, so
+# that the netlists have the RTL's ports.
+splitnets -ports A:keep_hierarchy
+splitnets $top
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(BUF_CELL)
@@ -103,6 +106,11 @@ close $table
 # One flat netlist
 setattr -mod -unset keep_hierarchy *
 flatten
+
+# A unit's one-bit output wire would outrank the bit of the top's bus port
+# that it drives, and the port would be written as an assign. So the other
+# names of the output port bits are hidden, and the cleanup drops them.
+yosys rename -hide $top/o:* %a
 opt_clean -purge
 check -assert -mapped
 

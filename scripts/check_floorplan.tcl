@@ -24,9 +24,6 @@ proc um {value} {
 proc rtl_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
-proc find_port {name} {
-  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
-}
 
 # Targets of the specification and the plan
 set target_util 0.52
@@ -344,7 +341,7 @@ foreach inst [$block getInsts] {
 
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[find_port "scan_in\[$chain\]"] getNet]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$net ne "NULL" && [llength [$net getITerms]]} {
     set stitched 1
   }
@@ -365,8 +362,8 @@ if {!$stitched} {
   set lengths {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set wanted [expr {$chain < $chain_count - 1 ? "clk" : "ring_clk"}]
-    set net [[find_port "scan_in\[$chain\]"] getNet]
-    set out [find_port "scan_out\[$chain\]"]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out [$block findBTerm "scan_out\[$chain\]"]
     set length 0
     set mixed {}
     set ended 0

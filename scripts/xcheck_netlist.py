@@ -1,4 +1,4 @@
-"""Steps shared by the gate-level simulations: cell models, a bus wrapper, build and run."""
+"""Steps shared by the gate-level simulations: port check, cell models, build and run."""
 
 import os
 import re
@@ -10,7 +10,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 ICG_MODEL = ROOT / "tb" / "gate" / "icg_cell.v"
 TOP = "rgbd_odometry"
-WRAPPER = "rgbd_odometry_gates"
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)$")
@@ -29,7 +28,7 @@ def kit_file(relative):
 
 
 def read_netlist(netlist):
-    """Ports of the top module as buses, and every cell type with whether any instance has pins."""
+    """Ports of the top module with their bit ranges, and every cell type with whether any instance has pins."""
     try:
         text = Path(netlist).read_text()
     except OSError as error:
@@ -38,28 +37,25 @@ def read_netlist(netlist):
         fail(f"{netlist} holds no module {TOP}")
 
     buses = {}
+    split = []
     cells = {}
     for line in text.splitlines():
         declaration = DECLARATION.match(line)
         if declaration:
             direction, msb, lsb, name = declaration.groups()
-            name = name.lstrip("\\")
-            bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
-            if bit:
-                base, index = bit.group(1), int(bit.group(2))
-                low, high = index, index
-            else:
-                base = name
-                low, high = (min(int(msb), int(lsb)), max(int(msb), int(lsb))) if msb else (None, None)
-            entry = buses.setdefault(base, [direction, low, high, bool(bit)])
-            if low is not None:
-                entry[1] = min(entry[1], low)
-                entry[2] = max(entry[2], high)
+            if name.startswith("\\"):
+                split.append(name)
+                continue
+            low, high = (min(int(msb), int(lsb)), max(int(msb), int(lsb))) if msb else (None, None)
+            buses[name] = (direction, low, high)
             continue
         instance = INSTANCE.match(line)
         if instance and instance.group(1) not in KEYWORDS:
             cell, rest = instance.group(1), instance.group(3)
             cells[cell] = cells.get(cell, False) or not rest.strip().startswith(")")
+    # The benches connect to the ports by their RTL names.
+    if split:
+        fail(f"{netlist} has {len(split)} escaped ports such as {split[0]}, where the RTL has buses")
     if not buses:
         fail(f"no ports found in {netlist}")
     return buses, cells
@@ -78,31 +74,6 @@ def pin_connection(text, instance, pin):
         fail(f"{instance} has no {pin} connection")
     start = match.start() + connection.start(1)
     return start, start + len(connection.group(1)), connection.group(1)
-
-
-def write_wrapper(buses, path):
-    """A module with the netlist's ports as buses, since the netlist writes every bus bit as its own port."""
-    ports = []
-    connections = []
-    for name, (direction, low, high, split) in buses.items():
-        kind = "input  logic" if direction == "input" else "output logic"
-        width = f" [{high}:{low}]" if low is not None and (split or high != low) else ""
-        ports.append(f"  {kind}{width} {name}")
-        if split:
-            for index in range(low, high + 1):
-                connections.append(f"    .\\{name}[{index}] ({name}[{index}])")
-        else:
-            connections.append(f"    .{name} ({name})")
-    text = [f"module {WRAPPER} ("]
-    text.append(",\n".join(ports))
-    text.append(");")
-    text.append("")
-    text.append(f"  {TOP} dut (")
-    text.append(",\n".join(connections))
-    text.append("  );")
-    text.append("")
-    text.append("endmodule")
-    Path(path).write_text("\n".join(text) + "\n")
 
 
 def liberty_models(out):
@@ -139,8 +110,6 @@ def prepare(netlist, out):
     """Everything the bench needs besides itself, as a list of source files."""
     Path(out).mkdir(parents=True, exist_ok=True)
     buses, cells = read_netlist(netlist)
-    wrapper = Path(out) / "wrapper.sv"
-    write_wrapper(buses, wrapper)
     models = liberty_models(out)
     macro = macro_model(out)
     defined = set()
@@ -149,7 +118,7 @@ def prepare(netlist, out):
     physical = Path(out) / "physical_cells.v"
     empty_models(cells, defined, physical)
     print(f"netlist {netlist}: {len(buses)} ports, {len(cells)} cell types")
-    return buses, [wrapper, Path(netlist), models, ICG_MODEL, macro, physical]
+    return buses, [Path(netlist), models, ICG_MODEL, macro, physical]
 
 
 def run(command, step, log):

@@ -1,4 +1,4 @@
-// Clock gate of the kit, whose Liberty gives the latch as a statetable that Yosys cannot read
+// Clock gates of the kit, whose Liberty gives the latch as a statetable that Yosys cannot read
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
@@ -14,5 +14,22 @@ module ICGx1_ASAP7_75t_L (
       enable_latch <= ENA | SE;
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// The clock tree stage sizes the macro clock gates up to this one
+module ICGx4_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_L gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
 
 endmodule

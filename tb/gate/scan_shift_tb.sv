@@ -26,7 +26,7 @@ module scan_shift_tb;
   logic                   ring_scan_in = 1'b0;
   wire  [CHAINS-1:0]      scan_out;
 
-  rgbd_odometry_gates dut (
+  rgbd_odometry dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (ring_clk),

@@ -45,7 +45,7 @@ module xcheck_tb;
   wire          ring_out_valid;
   wire  [8:0]   scan_out;
 
-  rgbd_odometry_gates dut (
+  rgbd_odometry dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
