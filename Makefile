@@ -109,7 +109,7 @@ OPENROAD_DRT   := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 .PHONY: cts route final gds clock-report maps
 
 # 8. Clock tree, then setup and hold repair at both corners
-CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE CTS_MACRO_GATE \
+CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_MACRO_GATE \
   CTS_SETUP_MARGIN HOLD_MARGIN
 $(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_VARS)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha

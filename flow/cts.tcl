@@ -29,15 +29,50 @@ foreach inst [$block getInsts] {
 # first levels split along the long axis. The sinks are clustered first, so
 # each leaf buffer serves one small patch of registers or clock gates.
 # The tree's own repair and dummy loads would otherwise pick RVT and SLVT
-# cells, so those are barred until the tree stands. Long clock wires are
-# then split again at a tighter length than the tree builder's own.
+# cells, so those are barred until the tree stands.
 set other_vt [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
 set_dont_use $other_vt
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+
+# Stray sinks
+# The tree builder can hang a lone register on a branch net far from its
+# driver, where the clock edge is slow. Each one gets a buffer of its own
+# beside it, which puts it one stage down like the leaves around it.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CTS_STRAY_DISTANCE) * $dbu}]
+set strays {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match clkbuf_leaf_* [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match clk* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend strays [list $iterm $x $y]
+    }
+  }
+}
+set index 0
+foreach stray $strays {
+  lassign $stray iterm x y
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(CTS_STRAY_BUFFER)] 0] -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_stray_$index -net_name clknet_stray_$index
+  puts "stray sink [[$iterm getInst] getName] given clkbuf_stray_$index"
+  incr index
+}
 unset_dont_use $other_vt
 set_cells_dont_use
 

@@ -88,7 +88,10 @@ export CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_
 export CTS_ROOT_BUFFER      := BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     := 10
 export CTS_CLUSTER_DIAMETER := 20
-export CTS_MAX_WIRE         := 50
+# A register hung on a branch net farther than this (um) from its driver
+# gets a buffer of its own.
+export CTS_STRAY_DISTANCE   := 50
+export CTS_STRAY_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_MACRO_GATE       := ICGx4_ASAP7_75t_L
 # Setup is repaired with room for the global route's longer wires, and hold
 # with room for the step from estimated to extracted parasitics (ps).

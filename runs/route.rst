@@ -144,3 +144,43 @@ subtree root sees 72.8 ps of slew at TT. The ring's port registers lie up to
 +166.7 ps from ring_clk's mean, since the ring's input stage sits at the
 west edge far from the ring's tree. clk's skew at SS is 175 ps. Hold at FF
 has 1.6 ps left after legalization. Sign-off's clocks check was not run.
+
+Clock tree C4 on P3
+-------------------
+
+R1's tree (C3's settings on P3) passed sign-off's clocks check with no room:
+its latest clk port register sat 49.8 ps after the mean at SS, against
+50 ps allowed. The clock report of the same tree before repair put most of
+its 114 ps of skew on the wires that ``repair_clock_nets -max_wire_length 50``
+splits after the tree builder, because only the long branches get the
+extra buffers. Trees were built on P3's detailed placement with that split
+left out (e), with the split at 100 um and 150 um (f100, f150), and with no
+split but a buffer beside each register that the tree builder hung on a
+branch net more than 50 um from its driver (h). Without the split, one
+such register, ``u_target_store.g_bank[0].read_half`` at x = 25 um on a
+level-7 net driven from x = 115 um, saw 83.4 ps of clock slew at TT. Seven
+registers were found so in h, each given a BUFx4.
+
+==============================  ========  ========  ========  ========
+Figure (clock report, SS)       C3        e         f100      h
+==============================  ========  ========  ========  ========
+clk skew                        114.0 ps  80.1 ps   96.2 ps   78.4 ps
+clk mean insertion              423.7 ps  408.2 ps  407.4 ps  406.8 ps
+clk port registers, worst       +51.2 ps  -32.8 ps  -50.9 ps  -33.9 ps
+ring_clk port registers, worst  +200.7    +135.9    +159.2    +133.6
+register clock slew at TT       41.6 ps   83.4 ps   83.4 ps   36.8 ps
+==============================  ========  ========  ========  ========
+
+C3, e and f are the trees before repair; h is after its repair and
+legalization (``7_cts.odb``), where the stage ended with
+
+    ss setup WNS 20.1 ps  TNS 0.0 ps  hold WNS 7.4 ps
+    ff setup WNS 255.5 ps  TNS 0.0 ps  hold WNS 2.8 ps
+
+and 11,362 hold buffers, against R1's 11,179 on the same placement. The
+hold buffers are therefore not set by the clk skew. h is the tree stage
+from commit 3a50e6c on. It leaves 32 buffer inputs inside the tree over
+60 ps at TT (worst ``clkbuf_leaf_2_clk/A``, 102.7 ps), which the clock check
+does not judge and the electrical check's 320 ps covers. The ring's input
+stage is still about 134 ps late against ring_clk's mean, within the 500 ps
+that 10 ns allows.
