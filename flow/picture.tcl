@@ -9,7 +9,7 @@ set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die 0 [expr {[$die xMax] / double($scale)}] [expr {[$die yMax] / double($scale)}]"
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
+  if {![$inst isPlaced] || [[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set unit macro

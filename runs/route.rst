@@ -178,8 +178,8 @@ legalization (``7_cts.odb``), where the stage ended with
     ff setup WNS 255.5 ps  TNS 0.0 ps  hold WNS 2.8 ps
 
 and 11,362 hold buffers, against R1's 11,179 on the same placement. The
-hold buffers are therefore not set by the clk skew. h is the tree stage
-from commit 3a50e6c on. It leaves 32 buffer inputs inside the tree over
+hold buffers are therefore not set by the clk skew. h is the flow's tree stage
+from commit 0895bff on. It leaves 32 buffer inputs inside the tree over
 60 ps at TT (worst ``clkbuf_leaf_2_clk/A``, 102.7 ps), which the clock check
 does not judge and the electrical check's 320 ps covers. The ring's input
 stage is still about 134 ps late against ring_clk's mean, within the 500 ps

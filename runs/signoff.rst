@@ -7,8 +7,11 @@ Detailed routing first ran at 14 threads and was stopped when the router
 passed 43 GB of the machine's 47 GB in its first iteration. The clone was
 then moved to commit 0f85842, which routes at 10 threads and changes no
 input of stages 1 to 8 (their content stamps were unchanged and they did
-not run again), and ``make signoff`` went on from detailed routing. The
-machine was given a 32 GB swap file at the same time.
+not run again), and the route was started again with a 32 GB swap file on
+the machine. It was stopped once more at the end of a working session in its
+fourth iteration and restarted from global route at commit 2fac2ee, whose
+stage inputs are the same. The sign-off command then ran at 2fac2ee and,
+with ``signoff/pending`` written, once more at b5f7673.
 
 The run follows S3's RTL (frozen at 02b93a2) with the flow of C3 and G2 and
 the M8 straps every 10 um.
@@ -23,49 +26,124 @@ synthesis                 275 s       112,598 cells, as S3
 floorplan to placement    558 s       as P3 (setup +3.6 ps at SS, ideal clocks)
 clock tree                1,569 s     11,179 hold buffers, 1,231 on scan_en
 global route              1,161 s     no overflow, 1,118,371 um, one repair round
+fill and detailed route   8,223 s     0 violations after 5 iterations, 46.0 GB peak
+finish                    419 s       rows filled exactly, every net routed
+GDS                       56 s        302,616 cells, 1,426,294 vias
 ========================  ==========  ==============================================
-
-After the clock tree, repair and legalization (placement parasitics):
-
-    ss setup WNS 18.6 ps  TNS 0.0 ps  hold WNS 7.2 ps
-    ff setup WNS 240.4 ps  TNS 0.0 ps  hold WNS -6.3 ps
 
 After global route and one repair round (global-route parasitics):
 
-    global route: ss setup WNS -5.8 ps  TNS -16.9 ps  hold WNS -7.3 ps
     after repair round 1: ss setup WNS 4.0 ps  TNS 0.0 ps  hold WNS 6.6 ps
     after repair round 1: ff setup WNS 213.8 ps  TNS 0.0 ps  hold WNS 2.7 ps
 
 The hold repair after the tree was held up for a long time on the ring's
 input registers (``u_ring.header_hops[4]`` at -117 ps while other endpoints
 were mended), whose clock arrives well after ring_clk's mean because the
-ring's input stage stands at the west edge, away from the ring's tree. It
-inserted 11,179 hold buffers, against 7,086 for the same stage on P2 (C3).
+ring's input stage stands at the west edge and the ring's tree is rooted
+in the middle of the die. It inserted 11,179 hold buffers, against 7,086
+for the same stage on P2 (C3).
 
-Detailed route
---------------
+The detailed router's count by iteration (fill is placed before it, so it
+sees 302,616 instances, 166,014 of them fill):
 
-Detailed routing at 10 threads was still running when this record was
-written, so R1 has not reached the GDS or the sign-off command yet. The
-router's own lines so far:
+    [INFO DRT-0199]   Number of violations = 32338.
+    [INFO DRT-0199]   Number of violations = 4908.
+    [INFO DRT-0199]   Number of violations = 3477.
+    [INFO DRT-0199]   Number of violations = 110.
+    [INFO DRT-0199]   Number of violations = 0.
+    elapsed 8222.69 s, peak memory 46014096 kB
 
-    [INFO DRT-0199]   Number of violations = 32338.   (iteration 0, 38 min 50 s)
-    [INFO DRT-0199]   Number of violations = 4908.    (iteration 1, 42 min 10 s)
-    [INFO DRT-0199]   Number of violations = 3477.    (iteration 2, 25 min 18 s)
-    peak = 45647.00 (MB)
+Most of the first iteration's markers were end-of-line keep-outs and
+spacing on M2 (11,535 and 754) and shorts on M2 (2,220), all cleared by the
+later iterations. Wire is on M2 to M6 (164, 260, 262, 61 and 143 mm) and
+hardly on M7 (2 mm).
 
-The first iteration's 32,338 markers are many for a route with no global
-overflow, and each iteration takes 25 to 40 minutes at this size. The peak
-of 45.6 GB is above the machine's memory, so the swap file is needed.
+Sign-off
+--------
+
+The first sign-off run (2,822 s at 14 jobs) ended
+``SIGNOFF FAIL ... 24 passed; failed: gatesim, power, ir, electrical``, and
+``make signoff`` stopped there, before the project's own checks. The
+Makefile now runs the own checks whatever the verdict, and the four misses
+are listed in ``signoff/pending``, so the second run of the command reads
+them as open.
+
+===========  =======  ==========================================================
+Check        Result   Figure or message
+===========  =======  ==========================================================
+lock         pass
+design       pass
+bench        pass     6 runs, 6.0674 cycles a pixel; the runs took 66 s in all
+coverage     pass     100% of lines and branches, seven points excluded
+mutants      pass     93.3% of 30, 95% of 20 in control logic
+gatesim      open     "the synth netlist lacks the RTL's ports ref_tdata, ..."
+size         pass     111,895 cells as sign-off counts them
+equiv        pass     scan_en and scan_mode at 0
+rtl          pass     5 of 49,702 points rest on 20,000 random cycles
+structure    pass     49 listed unread inputs
+crossings    pass     752 crossings
+placement    pass     130,628 cells, 18,586 um2, 59.2% of the core
+macros       pass
+grid         pass
+routing      pass     892,638 um, 1,327,775 vias
+antenna      n/a      the kit has no antenna rules
+power        open     stops on the split ports, as gatesim
+ir           open     needs the power check's workload power
+drc          pass     0 violations on 113 of the die's 564 windows
+lvs          pass     metal and vias traced to the cells' pins
+corners      pass
+parasitics   pass
+slack        pass     setup +15.5 ps at SS, hold +3.1 ps at FF
+clocks       pass     clk port registers 49.8 ps from the mean (at most 50)
+electrical   open     83 pins over the 320 ps slew limit at SS, 3 at TT
+sdc          pass
+constrained  pass
+exceptions   pass     12 exceptions over 3,008 endpoints
+goals        pass     pixel_cycles 6.0674 (at most 6.3)
+===========  =======  ==========================================================
+
+Slack by mode and corner (ns):
+
+======  ======  ========  ========
+Mode    Corner  Setup     Hold
+======  ======  ========  ========
+func    SS      +0.0155   +0.0066
+func    TT      +0.1772   +0.0043
+func    FF      +0.2384   +0.0031
+shift   SS      +0.7674   +0.0066
+shift   TT      +0.8419   +0.0043
+shift   FF      +0.8819   +0.0031
+======  ======  ========  ========
+
+The clock check passed with no room on ``clk``: the latest port register
+(``g_lane[9].u_lane.active.product_sum[26]``) sits 49.8 ps after the mean
+of 443.7 ps at SS, against 50 ps allowed. ring_clk's port registers lie up
+to 188 ps from its mean, within its 500 ps. The worst register clock-pin
+slew was 49.4 ps at TT (at most 60).
+
+Causes of the misses
+--------------------
+
+gatesim, power and ir have one cause. ``flow/synth.tcl`` runs
+``splitnets -ports``, which writes each bit of a bus port as an escaped port
+of its own (``\ref_tdata[0]``). OpenROAD keeps those names, so the final
+netlist has 392 one-bit ports and the testbench cannot bind to either
+netlist. The same message was seen first on a trial sign-off run on R1's
+global route. The fix is a flow change (bus ports kept through synthesis)
+and reruns every stage, so it goes into the next run.
+
+The slew misses are on nets that routed longer than their global route
+(``u_target_store._1852_/A`` at 484 ps, ``u_target_store.rd_data[337]/SI``
+at 463 ps, ``u_jacobian._21776_/B`` at 350 ps at TT). No stage repairs on
+extracted parasitics yet. A trial of an ECO stage on R1's routed database
+(repair_design and hold repair on its own extraction) is recorded in
+``eco.rst``.
 
 What went unchecked
 -------------------
 
-Nothing past iteration 2 of the detailed route: no finish stage, GDS,
-sign-off run, scan shift or four-state run on the final netlist, and no IR
-figure. ``signoff/pending`` is therefore not written yet, because no whole
-run has said which checks miss. Checks run earlier on P3's detailed
-placement (``-D stage=6_detail_place --only size,structure,crossings,equiv,rtl``)
-passed size, equivalence, the RTL comparison and crossings, and failed
-structure on 49 unread inputs, which are now listed under ``[[allow]]`` with
-their reason (the zero bits 31:24 of each pixel and ``scan_mode``).
+The DRC deck ran on a sample of windows, as the command does by default,
+and did not see inside the macros, which are empty cells in the GDS. The
+fast and slow corners share one set of extraction rules. Paths through the
+SRAMs rest on their typical-only Liberty. No power or IR figure exists for
+R1, because the workload simulation did not start.
