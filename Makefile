@@ -106,7 +106,7 @@ OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 # threads it passed 43 GB of the 47 GB here in its first iteration.
 DRT_THREADS    := 10
 OPENROAD_DRT   := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
-.PHONY: cts route final gds clock-report maps
+.PHONY: cts route eco final gds clock-report maps
 
 # 8. Clock tree, then setup and hold repair at both corners
 CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_MACRO_GATE \
@@ -134,13 +134,22 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call run,9_detail_route,$(OPENROAD_DRT) flow/detail_route.tcl)
 	@grep -E "^detailed route violations" $(LOGS)/9_detail_route.log
 
-# 11. Final checks and the views: database, DEF, netlist and constraints
-$(eval $(call stamp,finish,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/finish.tcl $(SDC_FUNC),))
+# 11. Timing ECO on the routed layout's extraction
+ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS GRT_ADJUSTMENTS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
+$(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
+	$(call start_log,10_eco)
+	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)
+	@grep -E "^(routed|ECO round|after ECO round)" $(LOGS)/10_eco.log
+
+# 12. Final checks and the views: database, DEF, netlist and constraints
+$(eval $(call stamp,finish,$(BUILD)/10_eco.odb,flow/common.tcl flow/finish.tcl $(SDC_FUNC),))
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call start_log,final)
 	$(call run,final,$(OPENROAD_ROUTE) flow/finish.tcl)
 
-# 12. GDS from the final DEF and the kit's cell layouts
+# 13. GDS from the final DEF and the kit's cell layouts
 $(eval $(call stamp,gds,$(BUILD)/final.odb,scripts/stream_gds.py,GDS_FILES GDS_ALLOW_EMPTY))
 $(BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(call start_log,final_gds)
@@ -151,6 +160,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_detail_route.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -1,7 +1,7 @@
 # Final checks of the routed block and its hand-off views
 source [file dirname [info script]]/common.tcl
 
-load_checkpoint $build/9_detail_route.odb
+load_checkpoint $build/10_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

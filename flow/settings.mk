@@ -116,6 +116,14 @@ FILL_TYPES             := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAP
 export FILL_CELLS      := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
 export DROUTE_END_ITER ?=
 
+# ECO
+# Repair on the routed layout's own extraction. A round runs only while
+# setup, hold, slew or capacitance misses, and reroutes the nets it touched.
+export RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_ROUNDS       := 2
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN  := 5
+
 # GDS
 # The kit ships no layout for the SRAM macro, which stays an empty cell.
 export GDS_FILES       := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

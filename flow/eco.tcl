@@ -1,0 +1,141 @@
+# Timing ECO on the routed database
+source [file dirname [info script]]/common.tcl
+
+load_checkpoint $build/9_detail_route.odb {ss ff}
+set ::clock_tree_built 1
+set missing [read_constraints $::env(SDC_FUNC)]
+if {$missing} {
+  fail "$missing constraints in $::env(SDC_FUNC) match nothing"
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF and differ by their Liberty only.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  global build
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc report_corners {label} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc worst_slacks {} {
+  set setup 1.0
+  set hold 1.0
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
+  }
+  return [list $setup $hold]
+}
+
+extract 9_detail_route
+report_corners "routed"
+puts "routed: [electrical_misses] slew and capacitance misses"
+
+# Each instance's master and place before the repair, so that new, resized
+# and moved cells can be told apart afterwards
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  lassign [worst_slacks] setup hold
+  if {$setup >= 0 && $hold >= 0 && [electrical_misses] == 0} break
+
+  # Repair
+  # Fill goes first, so that new and resized cells find room. The cells
+  # that stay are locked while the new ones are legalized around them.
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend touched $inst
+    }
+  }
+  settle_loose_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} error]} {
+    fail "placement is not legal after the ECO: $error"
+  }
+
+  # Rerouting
+  # Every net on a new, resized or moved cell loses its wires, and the
+  # router routes those nets alone.
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $round: [llength $touched] cells new, resized or moved, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {![design_is_routed]} {
+    write_checkpoint 10_eco_failed
+    fail "some nets are not routed after ECO round $round"
+  }
+
+  extract 10_eco
+  report_corners "after ECO round $round"
+  puts "after ECO round $round: [electrical_misses] slew and capacitance misses"
+}
+
+write_checkpoint 10_eco
