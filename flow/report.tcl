@@ -31,7 +31,8 @@ set missing [read_constraints $::env(SDC_[string toupper $mode])]
 # On the final layout, the parasitics that the sign-off run extracted
 if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
   foreach corner $corners {
-    set spef [glob -nocomplain $::env(SPEF_DIR)/*$corner*.spef]
+    # sign-off names its SPEF files by corner in capitals (SS.spef)
+    set spef [lsearch -all -inline -nocase -glob [glob -nocomplain $::env(SPEF_DIR)/*.spef] *$corner.spef]
     if {[llength $spef] != 1} {
       fail "expected one $corner SPEF in $::env(SPEF_DIR), found [llength $spef]"
     }
