@@ -166,8 +166,9 @@ gds: $(BUILD)/final.gds
 
 # Clock tree report over every register and macro clock pin, three corners
 CLOCK_DB ?= $(BUILD)/7_cts.odb
+CLOCK_SPEF_DIR ?=
 clock-report:
-	env CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/clock_tree.txt $(OPENROAD_ROUTE) scripts/clock_tree_report.tcl
+	env CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_REPORT=$(REPORTS)/clock_tree.txt $(OPENROAD_ROUTE) scripts/clock_tree_report.tcl
 
 # Placed density (review finding R7) and global-route congestion (R6)
 MAP_DB ?= $(BUILD)/8_global_route.odb

@@ -25,7 +25,7 @@ own-checks:
 	@failed=0; \
 	for entry in $(OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
-	  if $(MAKE) --no-print-directory $$target CLOCK_DB=$(BUILD)/final.odb > $(LOGS)/own_$$key.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$target CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > $(LOGS)/own_$$key.log 2>&1; then \
 	    echo "PASS  $$key"; \
 	  elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then \
 	    echo "OPEN  $$key (listed in signoff/pending)"; tail -n 5 $(LOGS)/own_$$key.log; \

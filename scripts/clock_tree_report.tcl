@@ -10,7 +10,16 @@ if {$missing} {
   fail "$missing constraints in $::env(SDC_FUNC) match nothing"
 }
 set_propagated_clock [all_clocks]
-if {[grt::have_routes]} {
+# On the final layout, the parasitics that the sign-off run extracted
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    set spef [lsearch -all -inline -nocase -glob [glob -nocomplain $::env(SPEF_DIR)/*.spef] *$corner.spef]
+    if {[llength $spef] != 1} {
+      fail "expected one $corner SPEF in $::env(SPEF_DIR), found [llength $spef]"
+    }
+    read_spef -corner $corner [lindex $spef 0]
+  }
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
