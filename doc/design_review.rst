@@ -58,7 +58,7 @@ First review
      - serious
      - Ungated macro clocks add 2.7 mW each, and the block reaches about 3.3% drop.
      - Each macro's clock is gated by its own accesses, and the bump pitch and feed shape are stated for the check.
-     - IR-drop figure of the first whole sign-off run (not run yet)
+     - IR-drop figure of a whole sign-off run: none yet, since R1's power check stopped before its workload simulation on the netlists' split ports (``runs/signoff.rst``)
    * - R9
      - minor
      - The sum mapping only works at ten lanes.

@@ -47,5 +47,5 @@ first routing iteration          stopped         28 GB resident
 What is still open: the stage has not completed on this block. The router
 allocates for the whole block however few nets it routes, so the stage
 needs the machine to itself, as detailed routing does, and its run time is
-not known yet. The stage is in ``make`` from the commit after this record,
+not known yet. The stage joined the Makefile in the commit of this record,
 so the next ``make signoff`` runs it.

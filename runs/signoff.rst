@@ -102,6 +102,13 @@ exceptions   pass     12 exceptions over 3,008 endpoints
 goals        pass     pixel_cycles 6.0674 (at most 6.3)
 ===========  =======  ==========================================================
 
+The second run of the command (at b5f7673, 2,650 s to its last check)
+ended
+
+    SIGNOFF OPEN rgbd_odometry (not signed off): 24 passed; open: gatesim, power, ir, electrical
+
+with the same figures, and wrote ``runs/signoff.csv``.
+
 Slack by mode and corner (ns):
 
 ======  ======  ========  ========
@@ -120,6 +127,50 @@ The clock check passed with no room on ``clk``: the latest port register
 of 443.7 ps at SS, against 50 ps allowed. ring_clk's port registers lie up
 to 188 ps from its mean, within its 500 ps. The worst register clock-pin
 slew was 49.4 ps at TT (at most 60).
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on R1's final database:
+
+    FAIL  scan_shift           no simulation model for cells ICGx4_ASAP7_75t_L
+    FAIL  xcheck               no simulation model for cells ICGx4_ASAP7_75t_L
+    FAIL  vt_and_utilization   expected one ss SPEF in build/signoff/rgbd_odometry/parasitics, found 0
+    PASS  clock_tree
+
+The tree stage sizes the eight macro clock gates to ICGx4, for which the
+gate-level models had no module, and the report looked for ``ss`` in the
+name of sign-off's ``SS.spef``. Both scripts were mended (the model at
+3a50e6c, the SPEF lookup at f0fa69a) and the own checks were run again in
+the same clone on R1's files with those two files taken from f0fa69a:
+
+    PASS  scan_shift           SCAN SHIFT PASS: 9 chains, 15778 flops, 3808 shifts
+    PASS  xcheck               XCHECK PASS: 600 core and 57 ring cycles after reset, every control output known
+    PASS  vt_and_utilization
+
+The lane-loop group and the slack of the flow's own report, on sign-off's
+SPEF, equal sign-off's figures:
+
+======  ===========  =============  ===============  ==============
+Corner  Setup WNS    Hold WNS       lane_loop setup  sum to sum
+======  ===========  =============  ===============  ==============
+SS      +15.5 ps     +6.6 ps        +263.7 ps        +390.2 ps
+TT      +179.6 ps    +4.3 ps        +421.3 ps        +565.8 ps
+FF      +241.3 ps    +3.1 ps        +513.5 ps        +662.0 ps
+======  ===========  =============  ===============  ==============
+
+The lane loops' 3,456 cells are 3,452 LVT, 3 RVT and one tie cell. That
+run counted the fill cells too (utilization 97.8%), which the report now
+leaves out; its figures without fill are under Vt mix below.
+
+Vt mix
+------
+
+``make final-reports`` with the fill left out (commit 9e379ed's report,
+run on R1's final database and sign-off's SPEF):
+
+    cells 130628  LVT 115620  RVT 14945  SLVT 63 (0.0%, cap 28%)
+    utilization 59.2% (cells and taps 18760 um2, macros 11236 um2, core 50696 um2)
 
 Causes of the misses
 --------------------

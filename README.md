@@ -7,24 +7,31 @@ solver the 28 normal-equation totals of every iteration. It is one flat ASAP7
 block at 1.0 GHz with eight `fakeram_256x128` macros holding the target level,
 placed between the depth ISP (south) and the pose solver (north).
 
-![Detailed placement of run P3, cells coloured by unit](runs/layout.png)
+![Routed layout of run R1, standard cells coloured by unit](runs/layout.png)
 
-Detailed placement of run P3 (`runs/placement.rst`): macros at both ends, the
+The routed layout of run R1 with its fill left out: macros at both ends, the
 lanes against the spine, the datapath units in the spine.
 
-The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the datapath arithmetic (`doc/arithmetic.rst`),
-integration notes (`doc/integration.rst`) and the design review
-(`doc/design_review.rst`). Runs are recorded in `runs/`.
+The specification is in `doc/`: the plan, the interface, the datapath
+arithmetic, the integration notes and the design review. Runs are recorded
+in `runs/`.
 
 ## Status
 
 The block is not signed off. The first whole run, `make signoff` from a
-clean clone (run R1, `runs/signoff.rst`), has placed, built the clock tree and
-routed globally with no overflow and met setup and hold there, but was still in
-detailed routing (3,477 violations after the third iteration) when this
-status was written. No sign-off verdict exists yet, so `signoff/pending` is
-not written.
+clean clone (run R1, recorded in `runs/signoff.rst`), reached the GDS with
+no routing violation and ended `SIGNOFF OPEN`: 24 checks passed, and
+gatesim, power, ir and electrical are open in `signoff/pending`. Setup and
+hold are met in both modes at SS, TT and FF on the extracted layout, and
+DRC, LVS, routing, clocks and equivalence pass. Three of the project's own
+checks failed in that run on faults of their own scripts, since mended
+(see Open below).
+
+The next run, R2, carries the fixes for R1's misses: bus ports kept through
+synthesis (gatesim, power, ir), an ECO stage on the routed layout's
+extraction (electrical) and a clock tree with 78 ps of skew at SS instead
+of 114 ps on the same placement (`runs/route.rst`, C4). R2 has reached
+global route with no overflow and setup and hold met there (`runs/README.rst`).
 
 **The RTL is frozen** at commit 02b93a2. Its synthesis (S3) has 112,598
 cells, 15,968 of them flip-flops, with 15,161 um2 of standard cells and
@@ -36,16 +43,19 @@ report, a review finding or a failing test, named in its commit.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 52,000 | 112,598 at synthesis (open, 2.2 times the plan) | S3, commit 02b93a2 |
-| Throughput | at most 6.3 cycles a pixel | 6.0674 | `test=workload`, commit 02b93a2 |
-| Testbench | every sums beat bit-exact | 6 of 6 runs pass; workload also at 7 and 14 lanes | `signoff --only design,bench`, `make lanes`, commit cc5d0c9 |
-| Coverage | 90% of lines and branches | 100% and 100%, seven unreachable points excluded | `signoff --only coverage`, commit 454313d |
-| Mutants | 26 of 30, 14 of 20 control | PASS: 28 of 30, 19 of 20 | `signoff --only bench,mutants`, commit 454313d |
-| Core clock | 1.0 GHz at SS with OCV | setup +4.0 ps, hold +6.6 ps at SS and +2.7 ps at FF, at global route | R1, commit 2291d72 |
-| Lane-loop group | own path group | +174.5 ps at SS, 3,445 LVT and 3 RVT cells, at global route | G2, commit cb1fd8b |
-| SLVT share | at most 28% | 0.5% (711 of 144,522 cells) at global route | G2 |
-| Clock-pin slew | at most 60 ps at TT | 47.0 ps at global route | G2 |
-| Routing | no overflow, no violation | no global-route overflow; 3,477 router violations after iteration 3, still running | R1 |
-| Static IR drop | at most 3% a rail | estimate only, on P2 at default activity (`doc/plan.rst`, Bump feed) | |
+| Throughput | at most 6.3 cycles a pixel | 6.0674 | R1 sign-off, `goals` |
+| Testbench | every sums beat bit-exact | 6 of 6 runs pass; workload also at 7 and 14 lanes | R1 sign-off; `make lanes`, commit cc5d0c9 |
+| Coverage | 90% of lines and branches | 100% and 100%, seven unreachable points excluded | R1 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | R1 sign-off |
+| Gate-level simulation | bench passes on both netlists | open: the netlists split the bus ports | R1 sign-off |
+| Core clock | 1.0 GHz at SS with OCV | setup +15.5 ps at SS, hold +3.1 ps at FF, both modes | R1 sign-off |
+| Port-register clock arrival | within 50 ps of clk's mean | 49.8 ps at SS | R1 sign-off |
+| Clock-pin slew | at most 60 ps at TT | 49.4 ps | R1 sign-off |
+| Signal slew | Liberty's 320 ps | open: 83 pins over at SS, worst 484 ps | R1 sign-off |
+| Lane-loop group | own path group | +263.7 ps at SS, +421.3 at TT, +513.5 at FF; 3,452 LVT and 3 RVT cells | R1, `make final-reports` on sign-off's SPEF |
+| SLVT share | at most 28% | 0.05% (63 of 130,628 cells, fill left out); utilization 59.2% | R1, `make final-reports` |
+| Routing | no overflow, no violation | no overflow; 0 router violations, DRC and LVS pass | R1 sign-off |
+| Static IR drop | at most 3% a rail | open: no workload power, since the power check stopped | R1 sign-off |
 
 ## Tools
 
@@ -73,7 +83,9 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make floorplan` | die, macros, regions, pins and taps |
 | `make place` | scan swap, power grid, global placement with scan stitching, repair, detailed placement, timing reports |
 | `make cts`, `make route` | clock tree with setup and hold repair, then global and detailed route |
+| `make eco` | repair on the routed layout's own extraction, with the touched nets routed again |
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
+| `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF |
 | `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks |
 | `make scan-shift`, `make xcheck` | shift through every scan chain of the final netlist; four-state Icarus run after reset |
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin; density and congestion maps |
@@ -87,22 +99,30 @@ committed test cases.
 
 ## Open
 
-- The whole sign-off run (R1) has not finished: no GDS, sign-off verdict,
-  IR figure, scan shift or four-state run on the final netlist yet. The
-  detailed router needs about 46 GB at this size and starts with 32,338
-  violations, which points at local pin-access or track congestion to be
-  found in its report.
+- Sign-off misses of R1, listed in `signoff/pending`: gatesim, power and ir
+  (the netlists carried each bus bit as an escaped port of its own) and
+  electrical (83 pins over 320 ps of slew at SS). Their fixes are in the
+  flow since commit 3a50e6c and c02b96a and have not run in a whole run yet.
+- The ECO stage (`make eco`) has not completed on this block. Its trial on
+  R1's routed database repaired the 83 slew misses, but the incremental
+  detailed route passed 28 GB and was stopped (`runs/eco.rst`).
+- Own checks in R1: scan_shift and xcheck stopped on a missing model of
+  ICGx4, to which the tree stage sizes the macro clock gates, and the
+  lane-loop and utilization report did not find sign-off's SPEF files.
+  Both are mended, and on their rerun on R1's final database every own
+  check passed (`runs/signoff.rst`).
+- The own clock report reads sign-off's SPEF on a final database, and still
+  puts clk's mean insertion at SS at 477 ps on R1 against sign-off's 444 ps.
+  The cause of the difference has not been found.
 - Cell count: 112,598 against a plan of about 52,000 (`runs/synthesis.rst`).
   Ten lanes is the smallest count that meets the throughput limit.
 - Clock tree: TritonCTS's tree, whose top runs along the long axis, not a
-  trunk of our own. At SS, clk's skew was 175 ps on G2 and registers on port
-  paths lie up to 114 ps after clk's mean (up to 167 ps for ring_clk, whose
-  input stage is far from its tree), which sign-off's clocks check is
-  expected to fail. The tree stage adds about 11,000 hold buffers
-  (`runs/route.rst`, `runs/signoff.rst`).
-- No ECO stage is built yet. `make views` writes the hand-off views (doc/integration.rst, Hand-off views).
-- The IR-drop figures so far are estimates on P2 at default activity; the
-  M8 straps were doubled on that estimate (`doc/plan.rst`, Bump feed).
-- The six bench runs take 49 to 54 s on a loaded machine, above the 40 s of
-  `design.json`. Mutation survivors and the untested L1 hold with a slow
-  target stream are listed in `tb/README.rst`.
+  trunk of our own. The ring's input stage stands at the west edge and its
+  registers lie about 190 ps after ring_clk's mean, within the 500 ps that
+  10 ns allows but the cause of slow hold repair. The tree stage adds about
+  11,000 hold buffers.
+- Detailed routing needs about 46 GB and 2.3 hours at 10 threads; a 32 GB
+  swap file was added to the 47 GB machine for it.
+- The six bench runs take 49 to 66 s, above the 40 s of `design.json`.
+  Mutation survivors and the untested L1 hold with a slow target stream are
+  listed in `tb/README.rst`.
