@@ -89,7 +89,7 @@ $(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call run,6_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # 7. Timing and utilization reports, both modes
-$(eval $(call stamp,reports,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT),REPORT_PATHS SLVT_CAP LANE_SUMS))
+$(eval $(call stamp,reports,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/timing.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT),REPORT_PATHS SLVT_CAP LANE_SUMS))
 $(REPORTS)/timing.done: $(STAMPS)/reports.sha
 	$(call start_log,7_reports_func)
 	$(call run,7_reports_func,env MODE=func $(OPENROAD) flow/report.tcl)
@@ -137,7 +137,7 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 # 11. Timing ECO on the routed layout's extraction
 ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
+$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call start_log,10_eco)
 	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)

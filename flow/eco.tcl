@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
 
 load_checkpoint $build/9_detail_route.odb {ss ff}
 set ::clock_tree_built 1
@@ -26,31 +27,6 @@ proc extract {name} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/$name.spef
   }
-}
-
-proc report_corners {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s: %s setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-}
-
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-
-proc worst_slacks {} {
-  set setup 1.0
-  set hold 1.0
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
-    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
-  }
-  return [list $setup $hold]
 }
 
 extract 9_detail_route

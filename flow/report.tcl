@@ -1,5 +1,6 @@
 # Timing, Vt and utilization reports of the block, one mode a run
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
 
 # The latest stage's database unless REPORT_DB names one
 if {[info exists ::env(REPORT_DB)] && $::env(REPORT_DB) ne ""} {
@@ -30,14 +31,7 @@ set missing [read_constraints $::env(SDC_[string toupper $mode])]
 
 # On the final layout, the parasitics that the sign-off run extracted
 if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-  foreach corner $corners {
-    # sign-off names its SPEF files by corner in capitals (SS.spef)
-    set spef [lsearch -all -inline -nocase -glob [glob -nocomplain $::env(SPEF_DIR)/*.spef] *$corner.spef]
-    if {[llength $spef] != 1} {
-      fail "expected one $corner SPEF in $::env(SPEF_DIR), found [llength $spef]"
-    }
-    read_spef -corner $corner [lindex $spef 0]
-  }
+  read_signoff_spef $::env(SPEF_DIR) $corners
 }
 
 # Lane loop group: every path into a lane's sum registers, which are found

@@ -1,5 +1,6 @@
 # Clock insertion delay, skew and slew over every register and macro clock pin
 source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/timing.tcl
 
 set database $::env(CLOCK_DB)
 set corners {ss tt ff}
@@ -12,13 +13,7 @@ if {$missing} {
 set_propagated_clock [all_clocks]
 # On the final layout, the parasitics that the sign-off run extracted
 if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-  foreach corner $corners {
-    set spef [lsearch -all -inline -nocase -glob [glob -nocomplain $::env(SPEF_DIR)/*.spef] *$corner.spef]
-    if {[llength $spef] != 1} {
-      fail "expected one $corner SPEF in $::env(SPEF_DIR), found [llength $spef]"
-    }
-    read_spef -corner $corner [lindex $spef 0]
-  }
+  read_signoff_spef $::env(SPEF_DIR) $corners
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
