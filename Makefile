@@ -119,15 +119,16 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 
 # 9. Global route, a repair round on its parasitics, antennas
 GRT_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS GRT_SETUP_MARGIN GRT_REPAIR_ROUNDS \
+  GRT_SLEW_MARGIN GRT_CAP_MARGIN \
   HOLD_MARGIN
-$(eval $(call stamp,global_route,$(BUILD)/7_cts.odb,flow/common.tcl flow/global_route.tcl $(SDC_FUNC),$(GRT_VARS)))
+$(eval $(call stamp,global_route,$(BUILD)/7_cts.odb,flow/common.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FUNC),$(GRT_VARS)))
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha
 	$(call start_log,8_global_route)
 	$(call run,8_global_route,$(OPENROAD_ROUTE) flow/global_route.tcl)
-	@grep -E "overflow|^(global route|after repair round [0-9]+): |^antenna" $(LOGS)/8_global_route.log
+	@grep -E "overflow|^(global route|after the electrical repair|after repair round [0-9]+): |^antenna" $(LOGS)/8_global_route.log
 
-# 10. Fill and detailed route
-DRT_VARS := FILL_CELLS DROUTE_END_ITER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+# 10. Detailed route
+DRT_VARS := DROUTE_END_ITER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 $(eval $(call stamp,detail_route,$(BUILD)/8_global_route.odb,flow/common.tcl flow/detail_route.tcl,$(DRT_VARS)))
 $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call start_log,9_detail_route)
@@ -135,7 +136,7 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 	@grep -E "^detailed route violations" $(LOGS)/9_detail_route.log
 
 # 11. Timing ECO on the routed layout's extraction
-ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS GRT_ADJUSTMENTS \
+ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 $(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
@@ -143,8 +144,8 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)
 	@grep -E "^(routed|ECO round|after ECO round)" $(LOGS)/10_eco.log
 
-# 12. Final checks and the views: database, DEF, netlist and constraints
-$(eval $(call stamp,finish,$(BUILD)/10_eco.odb,flow/common.tcl flow/finish.tcl $(SDC_FUNC),))
+# 12. Fill, final checks and the views: database, DEF, netlist and constraints
+$(eval $(call stamp,finish,$(BUILD)/10_eco.odb,flow/common.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS))
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call start_log,final)
 	$(call run,final,$(OPENROAD_ROUTE) flow/finish.tcl)

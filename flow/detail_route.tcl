@@ -1,4 +1,4 @@
-# Filler cells and detailed route
+# Detailed route
 source [file dirname [info script]]/common.tcl
 
 load_checkpoint $build/8_global_route.odb
@@ -6,15 +6,9 @@ if {![grt::have_routes]} {
   fail "8_global_route.odb holds no global route"
 }
 
-# Fill
-# Every gap in the rows is filled before routing, because fill placed
-# after routing can land against wires. Fill and decap cells have only
-# supply pins, so the router sees nothing new.
-filler_placement $::env(FILL_CELLS)
-if {[catch {check_placement -verbose} error]} {
-  fail "placement is not legal after fill: $error"
-}
-global_connect
+# The rows are filled after routing (finish stage). Fill placed here cost
+# the router 166,014 more instances in run R1, and each ECO round had to
+# take it out again.
 
 # Route
 set options {}

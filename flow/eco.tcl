@@ -48,9 +48,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$setup >= 0 && $hold >= 0 && [electrical_misses] == 0} break
 
   # Repair
-  # Fill goes first, so that new and resized cells find room. The cells
-  # that stay are locked while the new ones are legalized around them.
-  remove_fillers
+  # The rows are not filled yet, so new and resized cells find room. The
+  # cells that stay are locked while the new ones are legalized around them.
   set before [cell_states]
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
@@ -102,7 +101,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "ECO round $round: [llength $touched] cells new, resized or moved, [dict size $nets] nets rerouted"
   global_route -end_incremental
   detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
   global_connect
   if {![design_is_routed]} {
     write_checkpoint 10_eco_failed

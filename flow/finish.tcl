@@ -5,6 +5,12 @@ load_checkpoint $build/10_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Fill
+# Every gap in the rows is filled once routing and the ECO are done, as the
+# kit's own flow does. Fill and decap cells have only supply pins and
+# obstructions on M1, under the lowest routing layer (M2).
+filler_placement $::env(FILL_CELLS)
+
 # Supply
 global_connect
 set floating {}

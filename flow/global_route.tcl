@@ -1,5 +1,6 @@
 # Global route, a repair round on its parasitics, and the antenna check
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
 
 load_checkpoint $build/7_cts.odb {ss ff}
 set ::clock_tree_built 1
@@ -39,16 +40,6 @@ proc route_overflow {args} {
   return $overflow
 }
 
-proc report_corners {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s: %s setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-}
-
 # Routing
 # -allow_congestion lets the router finish and report where it overflows,
 # and the stage then fails on any overflow itself.
@@ -62,31 +53,46 @@ if {$overflow > 0} {
 
 estimate_parasitics -global_routing
 report_corners "global route"
+puts "global route: [electrical_misses] slew and capacitance misses"
+
+# Electrical repair with margins
+# Routed wires load their drivers more than the global route's estimate. In
+# run R1 the 83 pins over the 320 ps slew limit at SS after routing read
+# 207 to 335 ps here, 1.03 to 1.82 times less (median 1.39). Slew is
+# therefore repaired here to GRT_SLEW_MARGIN percent under the limit, which
+# would have caught every one of them, and capacitance, which had no miss,
+# to GRT_CAP_MARGIN percent under it. As after the tree, scan_en is free
+# for the electrical repair, so that shift paths are repaired too.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+}
+global_route -start_incremental
+repair_electrical
+settle_loose_cells
+detailed_placement
+if {[catch {check_placement -verbose} error]} {
+  fail "placement is not legal after the electrical repair: $error"
+}
+set overflow [route_overflow -end_incremental -verbose -congestion_report_file $reports/congestion_electrical.rpt]
+puts "global route overflow after the electrical repair: $overflow"
+if {$overflow > 0} {
+  fail "incremental global route overflows by $overflow"
+}
+estimate_parasitics -global_routing
+report_corners "after the electrical repair"
 
 # Repair rounds
 # Paths that the routed wires made slower are repaired, the moved cells
 # legalized, and only their nets routed again. The hold buffers and the
 # legalization of one round can cost a few picoseconds of setup, so
-# rounds repeat while either check fails, up to GRT_REPAIR_ROUNDS. As
-# after the tree, scan_en is free for the electrical repair only.
-proc worst_slacks {} {
-  set setup 1.0
-  set hold 1.0
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
-    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
-  }
-  return [list $setup $hold]
-}
-
+# rounds repeat while either check fails, up to GRT_REPAIR_ROUNDS.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   lassign [worst_slacks] setup hold
   if {$setup >= 0 && $hold >= 0} break
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  repair_electrical
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
   settle_loose_cells

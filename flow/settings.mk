@@ -107,6 +107,10 @@ export MIN_CLOCK_LAYER   := M4
 export GRT_ADJUSTMENTS   := M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.25 M7 0.15
 export GRT_SETUP_MARGIN  := 20
 export GRT_REPAIR_ROUNDS := 3
+# Slew and capacitance are repaired this far under their limits (percent),
+# for the step from estimated to routed wires (see global_route.tcl).
+export GRT_SLEW_MARGIN   := 35
+export GRT_CAP_MARGIN    := 20
 
 # Detailed route
 # The platform's fill list in every Vt, because the filler placer matches
