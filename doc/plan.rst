@@ -6,8 +6,15 @@ chip. For every frame of the 60 fps VGA depth camera it aligns the reference
 frame to the active keyframe, coarse to fine over four pyramid levels, and
 hands the pose solver the normal equations of each iteration. The solver
 answers with the next pose. The block is one flat ASAP7 macro at 1.0 GHz with
-about 52,000 standard cells and eight ``fakeram_256x128`` macros, placed
-between the depth ISP (south) and the pose solver (north).
+112,598 standard cells at synthesis and eight ``fakeram_256x128`` macros,
+placed between the depth ISP (south) and the pose solver (north).
+
+The requirements planned about 52,000 cells. The frozen RTL measures 112,598
+at ten lanes (run S3) and 107,245 at seven (run S4), because the units outside
+the lanes hold about 87,000 cells on their own, 1.7 times the plan. No lane
+count from 7 to 14 comes near 52,000, and only ten or more meet the throughput
+limit of 6.3 cycles a pixel, so ten lanes stays and the planned size is the
+measured 112,598 cells.
 
 The ports, protocols and registers are specified in the interface document
 (Interface of rgbd_odometry), and the datapath arithmetic to the bit in its

@@ -6,10 +6,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Fill
-# Every gap in the rows is filled once routing and the ECO are done, as the
-# kit's own flow does. Fill and decap cells have only supply pins and
-# obstructions on M1, under the lowest routing layer (M2).
-filler_placement $::env(FILL_CELLS)
+# Every gap in the rows is filled once routing and the ECO are done. Only
+# fill cells without metal obstructions are used, because a decap's M1
+# shapes placed after routing can break spacing to the wires and vias.
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "fill cell $name not found"
+  }
+  set metal 0
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] eq "ROUTING"} {
+      set metal 1
+    }
+  }
+  if {$metal} {
+    puts "fill cell $name left out: it has metal obstructions"
+  } else {
+    lappend fill_masters $name
+  }
+}
+if {![llength $fill_masters]} {
+  fail "no fill cell without metal obstructions in FILL_CELLS"
+}
+filler_placement $fill_masters
 
 # Supply
 global_connect

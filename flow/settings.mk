@@ -113,12 +113,15 @@ export GRT_SLEW_MARGIN   := 35
 export GRT_CAP_MARGIN    := 20
 
 # Detailed route
-# The platform's fill list in every Vt, because the filler placer matches
-# a gap's fill to the Vt of the cells beside it. An empty DROUTE_END_ITER
-# leaves the router its own iteration limit.
-FILL_TYPES             := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
-export FILL_CELLS      := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
+# An empty DROUTE_END_ITER leaves the router its own iteration limit.
 export DROUTE_END_ITER ?=
+
+# Fill
+# The rows are filled after routing, so only the platform's fill cells
+# without metal shapes are used (no decaps), in every Vt, because the filler
+# placer matches a gap's fill to the Vt of the cells beside it.
+FILL_TYPES             := FILLERxp5 FILLER
+export FILL_CELLS      := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
 
 # ECO
 # Repair on the routed layout's own extraction. A round runs only while

@@ -96,3 +96,34 @@ without the macros. At 52% utilization the die is 461.16 x 115.29 um, with a
 core of 456.84 x 110.97 um. The cell count is 2.2 times the planned 52,000
 and above the 104,000 of the limits file's ceiling comment, though within
 the 1.5 x 104,000 that the size check allows.
+
+S4: the frozen RTL at seven lanes
+---------------------------------
+
+S4 synthesizes the frozen RTL (commit 02b93a2) with the flow of commit
+247a75b at ``LANES=7``, in a build folder of its own
+(``make floorplan LANES=7 BUILD=build/lanes7``), to settle whether a lower
+lane count brings the block nearer the planned size. The floorplan of that
+commit still sized the die from the synthesized area at 52% utilization.
+
+=================================  ===========  ===========
+Figure                             S3 (10)      S4 (7)
+=================================  ===========  ===========
+Cells (all units)                  112,598      107,245
+Cells in one lane                  about 2,830  2,723 to 2,903
+Flip-flops                         15,968       15,435
+Cell area, macros apart            15,161 um2   14,558 um2
+Die at 52% utilization             461.16 x     455.76 x
+                                   115.29 um    113.94 um
+Cycles a pixel                     6.07         8.07
+=================================  ===========  ===========
+
+Seven lanes save 4.8% of the cells and 2.3% of the die, at eight cycles a
+pixel, which the throughput limit of 6.3 rejects. The units outside the lanes
+hold about 87,000 cells (the Jacobian 18,525, the warp 19,713, the residual
+and weight 14,678, the sequencer 11,914 and the sample unit 11,715 in S4), 1.7
+times the planned 52,000 on their own, so no lane count from 7 to 14 comes
+near the plan. Ten lanes stays, as the count nearest the planned size that
+meets the throughput limit, and the block plan now gives the measured 112,598
+cells as the planned size. The cycles a pixel are the bench's figures from
+the Other lane counts section of the testbench notes.
