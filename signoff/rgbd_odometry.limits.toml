@@ -78,3 +78,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixel_cycles"
 max = 6.3
+
+# outline at RTL freeze: 461.16 x 115.29 um, which 52% starting utilization
+# gives for the frozen RTL's cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 53168
