@@ -58,9 +58,11 @@
     "plusargs": [
       "+test=workload",
       "+test=band_l0",
+      "+test=band_l1",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=ring_reset +verilator+rand+reset+2",
+      "+test=core_reset_crossing +verilator+rand+reset+2",
       "+test=both_reset +gaps=1"
     ]
   },

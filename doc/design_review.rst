@@ -43,7 +43,7 @@ First review
      - serious
      - A 24-row band drops pixels that the requirements keep, and each band change stalls for 80 cycles.
      - Pixels are stored as 24 bits, four groups in three words, with bands of 25 and 51 rows and the next row written during the current one.
-     - ``test=band_l0`` (cells on the band's first and last rows, and 2,603 and 2,194 pixels one row beyond)
+     - ``test=band_l0`` (cells on the band's first and last rows, and 2,603 and 2,194 pixels one row beyond), and ``test=band_l1`` at L1 (272 and 274 cells on the first and last rows, 270 and 243 pixels one row beyond)
    * - R6
      - serious
      - About 1,030 wires cross the macro next to the spine on M6, against about 850 tracks.
@@ -73,7 +73,7 @@ First review
      - minor
      - A ring reset clears the commit request while the core may still copy the shadow registers.
      - Shadow registers have no reset and are written only while request and acknowledge are both low.
-     - ``test=ring_reset`` (ring reset in each cycle of a commit)
+     - ``test=ring_reset`` (ring reset in each ring cycle of a commit and of a status handshake), and ``test=core_reset_crossing`` (core reset in each core cycle of both handshakes)
 
 Second review
 -------------
@@ -96,7 +96,7 @@ Second review
      - serious
      - Pixels of reference row y-1 are still in the pipeline when row y+13 overwrites the slot of row y-13, so a late pixel samples the new row.
      - Row y+13 (y+26 at L1) is written only once the last pixel of row y-1 has read, and a pass's load starts only after the previous pass's last read. Reference row y also waits until target row y+12 (y+25) is in, so a slow target stream cannot leave a pixel sampling a slot's old row.
-     - ``test=band_l0`` (band edges, and the target stream stopped for 9,000 cycles every 60 rows; the L1 hold is not run)
+     - ``test=band_l0`` and ``test=band_l1``: the target stream stops for 6,000 cycles at L0 and 4,000 at L1, twice a load once the band is full, and each stop must hold the reference stream for at least 2,060 and 1,980 cycles (2,263 and 2,143 in the sign-off run that ``tb/README.rst`` names), with the sums bit-exact. A copy of ``stream_input`` whose L1 hold waits only for row y+24 fails ``test=band_l1`` at the first sums beat and passes ``test=workload`` (``tb/README.rst``, Band hold)
    * - D3
      - serious
      - A ring write made while a commit waits for the end of an alignment is lost without a sign.

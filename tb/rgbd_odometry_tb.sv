@@ -15,6 +15,7 @@ module rgbd_odometry_tb #(
   localparam int FRAME_ZERO = -1;
   localparam int FRAME_EITHER = -2;
   localparam real PIXEL_CYCLES_LIMIT = 6.3;
+  localparam int SLOT_CYCLES = 2 * ((28 + LANES - 1) / LANES);
 
   // Filled into a word before $readmemh, so that a missing or short file shows.
   localparam logic [127:0] EMPTY_WORD = 128'h5A3C_96E1_0F87_D2B4_5A3C_96E1_0F87_D2B4;
@@ -43,6 +44,11 @@ module rgbd_odometry_tb #(
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
+
+  // Handshakes at these clocks. The status handshake repeats every six ring cycles, and a
+  // commit ends six ring cycles (60 core cycles) after the edge that takes its control word.
+  localparam int STATUS_HANDSHAKE_RING_CYCLES = 6;
+  localparam int COMMIT_SWEEP_CYCLES = 64;
 
   // Clocks
 
@@ -134,6 +140,7 @@ module rgbd_odometry_tb #(
   // Run state and reporting
 
   string test_name = "workload";
+  bit random_start = 1'b0;
   string case_name = "";
   int unsigned seed = 1;
   int gaps = 0;
@@ -360,6 +367,19 @@ module rgbd_odometry_tb #(
     end
   end
 
+  // Target stalls
+  // The target stream stops after every tgt_stall_rows rows of a band load. The longest time
+  // that a reference beat then waits is recorded for each stall.
+
+  int tgt_stall_rows = 0;
+  int tgt_stall_cycles = 0;
+  int tgt_stalls = 0;
+  bit tgt_stalling = 1'b0;
+  longint stall_ref_wait = 0;
+  longint stall_ref_waits[$];
+  int stall_levels[$];
+  int stall_rows_in[$];
+
   // Reference stream source
 
   int ref_pass = 0;
@@ -378,6 +398,7 @@ module rgbd_odometry_tb #(
   real ref_first_ns = 0.0;
   int ref_bad_pass = -1;
   int ref_bad_beat = -1;
+  longint ref_waiting = 0;
 
   task automatic ref_present();
     int level;
@@ -391,6 +412,13 @@ module rgbd_odometry_tb #(
   endtask
 
   always @(posedge clk) begin
+    if (ref_tvalid && ref_tready !== 1'b1) begin
+      ref_waiting++;
+      if (tgt_stalling && ref_waiting > stall_ref_wait) stall_ref_wait = ref_waiting;
+    end else begin
+      ref_waiting = 0;
+    end
+
     if (ref_tvalid && ref_tready === 1'b1) begin
       if (ref_first_cycle < 0) begin
         ref_first_cycle = core_cycle;
@@ -450,9 +478,6 @@ module rgbd_odometry_tb #(
   int unsigned tgt_random = 2;
   longint tgt_taken = 0;
   longint tgt_gap_cycles = 0;
-  int tgt_stall_rows = 0;
-  int tgt_stall_cycles = 0;
-  int tgt_stalls = 0;
 
   task automatic tgt_present();
     int level;
@@ -470,7 +495,8 @@ module rgbd_odometry_tb #(
       int row_beats;
       bit stall;
       row_beats = tgt_row_beats(load_level[tgt_load]);
-      stall = tgt_stall_rows > 0 && tgt_beat % (row_beats * tgt_stall_rows) == row_beats * tgt_stall_rows - 1;
+      stall = tgt_stall_rows > 0 && load_level[tgt_load] <= 1 &&
+              tgt_beat % (row_beats * tgt_stall_rows) == row_beats * tgt_stall_rows - 1;
       tgt_taken++;
       tgt_holding = 1'b0;
       tgt_beat++;
@@ -485,7 +511,16 @@ module rgbd_odometry_tb #(
       if (stall) begin
         tgt_wait = tgt_stall_cycles;
         tgt_stalls++;
+        tgt_stalling = 1'b1;
+        stall_ref_wait = 0;
+        stall_levels.push_back(load_level[tgt_load]);
+        stall_rows_in.push_back(tgt_beat / row_beats);
       end
+    end
+
+    if (tgt_stalling && tgt_wait == 0) begin
+      stall_ref_waits.push_back(stall_ref_wait);
+      tgt_stalling = 1'b0;
     end
 
     if (tgt_restart_request) begin
@@ -816,9 +851,10 @@ module rgbd_odometry_tb #(
     ring_read(ADDR_STATUS, status);
   endtask
 
-  // Status bits 0 to 6 and 9 lag the core by up to about 1 us.
+  // Status bits 0 to 6 and 9 come from a sample of the core that the status handshake renews
+  // every six ring cycles, so a change shows within two handshakes.
   task automatic status_settle();
-    repeat (110) @(negedge ring_clk);
+    repeat (2 * STATUS_HANDSHAKE_RING_CYCLES + 2) @(negedge ring_clk);
   endtask
 
   task automatic check_status(input logic [15:0] mask, input logic [15:0] expected, input string what);
@@ -907,6 +943,10 @@ module rgbd_odometry_tb #(
   endtask
 
   task automatic reset_initial();
+    if (random_start) begin
+      reset_from_random_start();
+      return;
+    end
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(negedge ring_clk);
@@ -917,6 +957,55 @@ module rgbd_odometry_tb #(
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
+  endtask
+
+  // Under +verilator+rand+reset+2 every register and memory starts at random. The pins stay
+  // high for two ring cycles over that state, and both resets are then asserted together for
+  // exactly their minimum length, each released at its own minimum or both released together.
+  // A pose and a status read are held from the first cycle after release.
+  task automatic reset_from_random_start();
+    logic [79:0] start_state;
+    logic [15:0] value;
+    bit together;
+    string release_order;
+    int target;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
+    start_state = {sums_data, ring_out_data};
+    if (start_state == '0)
+      fail("+verilator+rand+reset+2 is given but sums_data and ring_out_data start at zero, so the start state is not random");
+    repeat (2) @(negedge ring_clk);
+
+    together = test_name == "ring_reset";
+    release_order = together ? "together" : "each at its own minimum";
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_checks = 1'b1;
+    ring_checks = 1'b1;
+    target = sums_frames + 1;
+    pose_push_whole(0);
+    expect_frames.push_back(FRAME_ZERO);
+    fork
+      begin
+        if (!together) begin
+          repeat (CORE_RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+        if (together) rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        ring_read_after_reset(ADDR_STATUS, value);
+        if (value !== 16'h0000) fail($sformatf("status read from the first ring cycle after the resets gave %h", value));
+      end
+    join
+    wait_frames(target, "pose held from the first core cycle after the resets");
+    read_expect(ADDR_COMMIT_COUNT, 16'h0, "commit_count after the resets");
+    note($sformatf("random start (sums_data %h, ring_out_data %h before the first edge), both resets asserted together for %0d core and %0d ring cycles and released %s",
+                   start_state[79:16], start_state[15:0], CORE_RESET_CYCLES, RING_RESET_CYCLES, release_order));
+    note("after the random start: a pose held from the first core cycle gave a frame of zeros, status and commit_count read zero from the first ring cycle");
   endtask
 
   task automatic streams_start();
@@ -1024,6 +1113,34 @@ module rgbd_odometry_tb #(
                    pose_count, si_floor, sz_floor, kept));
   endtask
 
+  // Once the band is full, a stopped target stream lets the reference run on for at most two
+  // rows, because the band writer takes row y+B+1 only while reference row y is in process and
+  // row y waits for row y+B (B = 12 at L0, 25 at L1). A stall that follows row 2B+2 or a later
+  // row must therefore hold a reference beat for its length less two reference rows, with 100
+  // cycles for the pipeline. Rows 0 to 2B+1 fill empty slots, so the writer may run further
+  // ahead while it takes them.
+  task automatic check_stalls();
+    longint least;
+    longint due;
+    int band;
+    if (stall_ref_waits.size() != tgt_stalls || stall_levels.size() != tgt_stalls)
+      fail($sformatf("bench: %0d target stalls, %0d of them measured", tgt_stalls, stall_ref_waits.size()));
+    least = -1;
+    foreach (stall_ref_waits[i]) begin
+      band = stall_levels[i] == 1 ? 25 : 12;
+      due = longint'(tgt_stall_cycles) - 2 * level_width(stall_levels[i]) * SLOT_CYCLES - 100;
+      $display("target stall %0d at L%0d after %0d rows: a reference beat waited up to %0d cycles", i, stall_levels[i], stall_rows_in[i], stall_ref_waits[i]);
+      if (due < 500 || stall_rows_in[i] < 2 * band + 3)
+        fail($sformatf("bench: a stall of %0d cycles after %0d rows at L%0d cannot hold the reference stream", tgt_stall_cycles, stall_rows_in[i], stall_levels[i]));
+      if (stall_ref_waits[i] < due)
+        fail($sformatf("target stall %0d at L%0d: a reference beat waited at most %0d cycles, at least %0d are due while target row y+%0d is missing",
+                       i, stall_levels[i], stall_ref_waits[i], due, band));
+      if (least < 0 || stall_ref_waits[i] < least) least = stall_ref_waits[i];
+    end
+    note($sformatf("%0d target stalls of %0d cycles after every %0d rows held the reference stream for at least %0d cycles each, and no sums beat changed",
+                   tgt_stalls, tgt_stall_cycles, tgt_stall_rows, least));
+  endtask
+
   // Tests
 
   task automatic test_single_case(input bit measure);
@@ -1053,9 +1170,7 @@ module rgbd_odometry_tb #(
                  PIXEL_CYCLES_LIMIT, LANES, sums_last_cycle - ref_first_cycle, case_pixels);
       end
     end
-    if (tgt_stalls > 0)
-      note($sformatf("%0d target stalls of %0d cycles, one after every %0d rows, delayed the passes without changing a sums beat",
-                     tgt_stalls, tgt_stall_cycles, tgt_stall_rows));
+    if (tgt_stalls > 0) check_stalls();
     check_idle_status(1'b0, "after the alignment");
     note("status after the alignment: busy, commit_pending, write_rejected and frame_error clear");
     if (case_name == "uniform") check_scale_rules();
@@ -1163,6 +1278,39 @@ module rgbd_odometry_tb #(
     check_status(16'h0381, 16'h0000, "after reset");
     note("id reads 0x0D07, status after reset has busy, commit_pending, write_rejected and frame_error clear");
 
+    // Settings read back
+    for (int i = 0; i < ring_writes; i++) begin
+      ring_write(ring_list[i][23:16], ring_list[i][15:0], value);
+      check_write_answer(ring_list[i][23:16], ring_list[i][15:0], value, $sformatf("ring write %0d", i));
+    end
+    for (int address = 0; address < 256; address++) begin
+      if (shadow_written[address] && is_settings_address(address[7:0]))
+        read_expect(address[7:0], stored_value(address[7:0], shadow_value[address]), "settings read back");
+    end
+    note($sformatf("%0d settings writes of case %s answered with the written value and read back", ring_writes, case_name));
+
+    // Pose before any commit
+    @(negedge clk);
+    pose_push_whole(0);
+    expect_frames.push_back(FRAME_ZERO);
+    wait_frames(sums_frames + 1, "pose before the first commit");
+    note("a pose before the first commit is answered with one frame of zeros with the last-frame bit set");
+    commit_and_wait("settings of the case");
+    note("commit_count counts the commit");
+
+    // Alignment with a wrong tlast
+    ref_bad_pass = 1;
+    ref_bad_beat = 5;
+    streams_start();
+    target = sums_frames + pose_count;
+    start_alignment();
+    wait_status_bit(STATUS_BUSY, 1'b1, 400, "alignment start");
+    read_status(status);
+    if (level_mask == 8 && status[2:1] !== 2'd3) fail($sformatf("status level %0d during an L3 alignment", status[2:1]));
+
+    // The register checks run while the alignment does, which also shows that shadow writes
+    // without a commit leave the active settings alone.
+
     // Read-only and unlisted addresses
     foreach (unlisted[i]) begin
       logic [7:0] address;
@@ -1188,26 +1336,10 @@ module rgbd_odometry_tb #(
     note("control reads zero, a write without bit 0 answers zero and requests no commit");
 
     check_all_settings();
-
-    // Settings read back
     for (int i = 0; i < ring_writes; i++) begin
       ring_write(ring_list[i][23:16], ring_list[i][15:0], value);
-      check_write_answer(ring_list[i][23:16], ring_list[i][15:0], value, $sformatf("ring write %0d", i));
+      check_write_answer(ring_list[i][23:16], ring_list[i][15:0], value, $sformatf("ring write %0d after the register rounds", i));
     end
-    for (int address = 0; address < 256; address++) begin
-      if (shadow_written[address] && is_settings_address(address[7:0]))
-        read_expect(address[7:0], stored_value(address[7:0], shadow_value[address]), "settings read back");
-    end
-    note($sformatf("%0d settings writes of case %s answered with the written value and read back", ring_writes, case_name));
-
-    // Pose before any commit
-    @(negedge clk);
-    pose_push_whole(0);
-    expect_frames.push_back(FRAME_ZERO);
-    wait_frames(sums_frames + 1, "pose before the first commit");
-    note("a pose before the first commit is answered with one frame of zeros with the last-frame bit set");
-    commit_and_wait("settings of the case");
-    note("commit_count counts the commit");
 
     // Forwarding to the east
     ring_packet(OP_WRITE, 6'd5, ADDR_ZMIN, 16'h1357, 0, value);
@@ -1236,16 +1368,6 @@ module rgbd_odometry_tb #(
     if (shadow_written[ADDR_ZMIN]) read_expect(ADDR_ZMIN, shadow_value[ADDR_ZMIN], "zmin after a write with a nonzero hop count");
     if (shadow_written[ADDR_SI_MIN_LO]) read_expect(ADDR_SI_MIN_LO, shadow_value[ADDR_SI_MIN_LO], "si_min_lo after a write with a nonzero hop count");
     note("requests with hop counts 1 to 63 go on with one less and change nothing, responses and operation 0 go on unchanged with their data words (request headers among them), gaps kept");
-
-    // Alignment with a wrong tlast
-    ref_bad_pass = 1;
-    ref_bad_beat = 5;
-    streams_start();
-    target = sums_frames + pose_count;
-    start_alignment();
-    wait_status_bit(STATUS_BUSY, 1'b1, 400, "alignment start");
-    read_status(status);
-    if (level_mask == 8 && status[2:1] !== 2'd3) fail($sformatf("status level %0d during an L3 alignment", status[2:1]));
 
     // Ring reset in mid-alignment
     ring_read(ADDR_ZMIN, zmin);
@@ -1441,6 +1563,7 @@ module rgbd_odometry_tb #(
     logic [15:0] value;
     int target;
     int taken;
+    int poses_before;
     string outcomes;
     reset_initial();
     load_case(case_name);
@@ -1493,6 +1616,126 @@ module rgbd_odometry_tb #(
     end
     commit_and_wait("settings after the ring resets");
     note($sformatf("settings of case %s read back unchanged after the ring resets, and a later commit completed", case_name));
+
+    // Ring reset in each ring cycle of a status handshake. A pose starts an alignment that waits
+    // for its target load, so the core stays busy at the first level. After a ring reset both
+    // sides of the handshake start from idle and it repeats every six ring cycles, so each trial
+    // moves the next reset one ring cycle further into it.
+    poses_before = pose_taken;
+    @(negedge clk);
+    pose_push_whole(0);
+    wait_pose_taken(poses_before + POSE_BEATS, 100, "pose that keeps the core busy");
+    wait_status_bit(STATUS_BUSY, 1'b1, 40, "alignment waiting for its target load");
+    for (int offset = 0; offset < STATUS_HANDSHAKE_RING_CYCLES; offset++) begin
+      logic [15:0] status;
+      repeat (offset) @(negedge ring_clk);
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_read_after_reset(ADDR_STATUS, value);
+      if (value !== 16'h0000)
+        fail($sformatf("status %h in the first read after a ring reset %0d cycles into a status handshake", value, offset));
+      wait_status_bit(STATUS_BUSY, 1'b1, 10, $sformatf("status sample after a ring reset %0d cycles into a status handshake", offset));
+      read_status(status);
+      if (level_mask == 8 && (status & 16'h027F) !== 16'h0007)
+        fail($sformatf("status %h after a ring reset %0d cycles into a status handshake, expected busy at L3, iteration 0", status, offset));
+    end
+    core_reset_pulse(CORE_RESET_CYCLES);
+    note($sformatf("ring reset in each of the %0d ring cycles of a status handshake: status zero from the first read after it, busy at L3 again with the next sample",
+                   STATUS_HANDSHAKE_RING_CYCLES));
+  endtask
+
+  // Core reset in each core cycle of the commit and status handshakes
+  task automatic test_core_reset_crossing();
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] count;
+    int target;
+    int first_cleared;
+    int taken;
+    reset_initial();
+    load_case(case_name);
+    configure();
+
+    // Each commit trial starts idle with the active settings cleared by a core reset. The core
+    // reset follows the ring edge that takes the control word by 0 to 63 core cycles, which
+    // spans the request, the acknowledge and both synchronizers until the ring sees the
+    // acknowledge fall. A pose then shows whether the commit was taken after the reset (an
+    // alignment starts) or completed before it (the reset cleared the settings, a frame of zeros).
+    ring_read(ADDR_COMMIT_COUNT, count);
+    first_cleared = -1;
+    taken = 0;
+    for (int offset = 0; offset < COMMIT_SWEEP_CYCLES; offset++) begin
+      int responses_before;
+      core_reset_pulse(CORE_RESET_CYCLES);
+      responses_before = ring_responses;
+      ring_drive(1'b1, {OP_WRITE, 6'd0, ADDR_CONTROL});
+      ring_drive(1'b1, 16'h0001);
+      fork
+        ring_drive(1'b0, 16'h0);
+        begin
+          @(posedge ring_clk);
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b0;
+          core_bench_reset_state();
+          repeat (CORE_RESET_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      ring_wait_response(responses_before, "commit request", value);
+      wait_status_bit(STATUS_PENDING, 1'b0, 10, $sformatf("commit with a core reset %0d cycles into it", offset));
+      count = count + 16'd1;
+      read_expect(ADDR_COMMIT_COUNT, count, $sformatf("commit_count after a core reset %0d cycles into a commit", offset));
+      target = sums_frames + 1;
+      @(negedge clk);
+      pose_push_whole(0);
+      expect_frames.push_back(FRAME_ZERO);
+      repeat (120) @(negedge clk);
+      if (sums_frames == target) begin
+        if (first_cleared < 0) first_cleared = offset;
+      end else begin
+        read_status(status);
+        if (status[STATUS_BUSY] !== 1'b1)
+          fail($sformatf("core reset %0d cycles into a commit: no frame and no alignment after a pose (status %h)", offset, status));
+        if (first_cleared >= 0)
+          fail($sformatf("core reset %0d cycles into a commit: the commit was taken after the reset, but at offset %0d the reset had cleared it", offset, first_cleared));
+        taken++;
+      end
+    end
+    if (taken == 0 || first_cleared < 0)
+      fail($sformatf("core resets 0 to %0d cycles into a commit: %0d taken after the reset, so the sweep did not span the handshake", COMMIT_SWEEP_CYCLES - 1, taken));
+    $display("commit with a core reset 0 to %0d cycles after the control word: taken after the reset up to offset %0d, cleared by it from offset %0d",
+             COMMIT_SWEEP_CYCLES - 1, first_cleared - 1, first_cleared);
+    note($sformatf("core reset in each of %0d core cycles of a commit: counted once every time, taken after the reset up to cycle %0d, complete and cleared by the reset from cycle %0d",
+                   COMMIT_SWEEP_CYCLES, first_cleared - 1, first_cleared));
+
+    // Each status trial starts with a ring reset, after which both sides of the status handshake
+    // start from idle, so the core reset lands in a known cycle of it. Settings are committed and
+    // a pose starts an alignment, which waits for its target load and keeps the status at busy
+    // and L3. The core reset then comes 0 to 59 core cycles after a ring edge, one handshake.
+    for (int offset = 0; offset < 10 * STATUS_HANDSHAKE_RING_CYCLES; offset++) begin
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_read_after_reset(ADDR_STATUS, value);
+      if (value !== 16'h0000) fail($sformatf("status %h in the first read after a ring reset", value));
+      ring_write(ADDR_CONTROL, 16'h0001, value);
+      wait_status_bit(STATUS_PENDING, 1'b0, 10, "commit before a status trial");
+      @(negedge clk);
+      pose_push_whole(0);
+      wait_status_bit(STATUS_BUSY, 1'b1, 10, "alignment before a status trial");
+      read_status(status);
+      if (level_mask == 8 && (status & 16'h027F) !== 16'h0007)
+        fail($sformatf("status %h before a core reset in a status handshake, expected busy at L3, iteration 0", status));
+      @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_status_bit(STATUS_BUSY, 1'b0, 10, $sformatf("status sample after a core reset %0d cycles into a status handshake", offset));
+      read_status(status);
+      if ((status & 16'h03FF) !== 16'h0000)
+        fail($sformatf("status %h after a core reset %0d cycles into a status handshake, expected idle at L0", status, offset));
+    end
+    note($sformatf("core reset in each of the %0d core cycles of a status handshake: the status came back idle, with level and iteration cleared",
+                   10 * STATUS_HANDSHAKE_RING_CYCLES));
+    commit_and_wait("settings after the handshake trials");
+    check_idle_status(1'b0, "after the handshake trials");
   endtask
 
   task automatic test_both_reset();
@@ -1520,7 +1763,7 @@ module rgbd_odometry_tb #(
         rst_n = 1'b1;
       end
       begin
-        #(10.0 * RING_RESET_CYCLES);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_read_after_reset(ADDR_ID, value);
@@ -1544,7 +1787,7 @@ module rgbd_odometry_tb #(
     core_bench_reset_state();
     pose_push_whole(0);
     expect_frames.push_back(FRAME_ZERO);
-    #(10.0 * RING_RESET_CYCLES);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1564,16 +1807,17 @@ module rgbd_odometry_tb #(
 
   function automatic string default_case(input string name);
     case (name)
-      "band_l0", "invalid", "saturate", "uniform": return name;
+      "band_l0", "band_l1", "invalid", "saturate", "uniform": return name;
       "ring": return "saturate";
       "both_reset": return "invalid";
-      "core_reset", "ring_reset": return "uniform";
+      "core_reset", "ring_reset", "core_reset_crossing": return "uniform";
       default: return "workload";
     endcase
   endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    random_start = $test$plusargs("verilator+rand+reset+2");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gaps=%d", gaps));
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
@@ -1584,19 +1828,25 @@ module rgbd_odometry_tb #(
     $display("run test=%s case=%s seed=%0d gaps=%0d, clk %0.3f ns, ring_clk 10 ns", test_name, case_name, seed, gaps, period_ns);
     if (gaps != 0) gaps_on();
 
-    // At L0 a reference row takes about 1920 cycles and the target runs 13 rows ahead, so a stall
-    // of 9000 cycles holds the pass for about 5000.
+    // Target stalls in the band runs, two a load
     if (test_name == "band_l0") begin
-      tgt_stall_rows = 60;
-      tgt_stall_cycles = 9000;
+      tgt_stall_rows = 80;
+      tgt_stall_cycles = 6000;
     end
+    if (test_name == "band_l1") begin
+      tgt_stall_rows = 56;
+      tgt_stall_cycles = 4000;
+    end
+    void'($value$plusargs("stall_rows=%d", tgt_stall_rows));
+    void'($value$plusargs("stall_cycles=%d", tgt_stall_cycles));
 
     case (test_name)
       "workload": test_single_case(gaps == 0);
-      "band_l0", "invalid", "saturate", "uniform": test_single_case(1'b0);
+      "band_l0", "band_l1", "invalid", "saturate", "uniform": test_single_case(1'b0);
       "ring": test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "core_reset_crossing": test_core_reset_crossing();
       "both_reset": test_both_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import rgbd_model as model  # noqa: E402
 
-CASES = ("workload", "band_l0", "invalid", "saturate", "uniform")
+CASES = ("workload", "band_l0", "band_l1", "invalid", "saturate", "uniform")
 COMMAND = "python3 tests/gen_cases.py"
 
 # Reproducible noise
@@ -331,21 +331,38 @@ def case_band_l0():
     return Case("band_l0", settings, [truth], frames)
 
 
-def check_band_l0(case, results, checks):
+def check_band_rows(results, checks, half, least_valid):
     terms = results[0].terms
     v = terms.v
     y0 = terms.y0
     sampled = terms.depth_ok & terms.in_image & terms.depths_ok
-    checks.need("valid, cell top on the band's first row (v-12)", count(terms.valid & (y0 == v - 12)),
-                count(terms.valid & (y0 == v - 12)) > 0)
-    checks.need("valid, cell bottom on the band's last row (v+12)", count(terms.valid & (y0 + 1 == v + 12)),
-                count(terms.valid & (y0 + 1 == v + 12)) > 0)
-    checks.need("in image, cell top one row above the band", count(sampled & (y0 == v - 13)),
-                count(sampled & (y0 == v - 13)) > 0)
-    checks.need("in image, cell bottom one row below the band", count(sampled & (y0 + 1 == v + 13)),
-                count(sampled & (y0 + 1 == v + 13)) > 0)
+    first = count(terms.valid & (y0 == v - half))
+    last = count(terms.valid & (y0 + 1 == v + half))
+    above = count(sampled & (y0 == v - half - 1))
+    below = count(sampled & (y0 + 1 == v + half + 1))
+    checks.need(f"valid, cell top on the band's first row (v-{half})", first, first > 0)
+    checks.need(f"valid, cell bottom on the band's last row (v+{half})", last, last > 0)
+    checks.need("in image, cell top one row above the band", above, above > 0)
+    checks.need("in image, cell bottom one row below the band", below, below > 0)
     checks.need("rejected by the band only", count(terms.reason == 5), count(terms.reason == 5) > 0)
-    checks.need("valid pixels", results[0].count, results[0].count > 30000)
+    checks.need("valid pixels", results[0].count, results[0].count > least_valid)
+
+
+def check_band_l0(case, results, checks):
+    check_band_rows(results, checks, 12, 30000)
+
+
+def case_band_l1():
+    scene = room(29)
+    truth = motion((0.004, -0.003, 0.36), (6.0, 3.0, 8.0))
+    cam = camera(1)
+    frames = {1: (render(scene, cam), render(scene, cam, truth))}
+    settings = settings_for({1: 1}, zmin_mm=300, si_min=512, sz_min=1024)
+    return Case("band_l1", settings, [truth], frames)
+
+
+def check_band_l1(case, results, checks):
+    check_band_rows(results, checks, 25, 10000)
 
 
 def case_invalid():
@@ -498,6 +515,7 @@ def check_uniform(case, results, checks):
 BUILDERS = {
     "workload": (case_workload, check_workload),
     "band_l0": (case_band_l0, check_band_l0),
+    "band_l1": (case_band_l1, check_band_l1),
     "invalid": (case_invalid, check_invalid),
     "saturate": (case_saturate, check_saturate),
     "uniform": (case_uniform, check_uniform),
@@ -576,6 +594,8 @@ DESCRIPTIONS = {
                 "with poses that approach the motion.",
     "band_l0": "The room at L0 under a roll of about 5 degrees, so that cells reach the "
                "first and last rows of the 25-row band and one row beyond each.",
+    "band_l1": "The room at L1 under a roll of about 20 degrees, so that cells reach the "
+               "first and last rows of the 51-row band and one row beyond each.",
     "invalid": "The room with a box 0.65 m away, L3 twice and L2 once, with depth holes in "
                "both frames. L3 moves 1 m forward, so that points fall behind the camera and "
                "below the minimum depth, and then 1 km back, so that the wall is past 2^24. "

@@ -123,6 +123,8 @@ committed test cases.
   11,000 hold buffers.
 - Detailed routing needs about 46 GB and 2.3 hours at 10 threads; a 32 GB
   swap file was added to the 47 GB machine for it.
-- The six bench runs take 49 to 66 s, above the 40 s of `design.json`.
-  Mutation survivors and the untested L1 hold with a slow target stream are
-  listed in `tb/README.rst`.
+- The eight bench runs simulate 1,844 us and took 51 s in the sign-off run
+  that `tb/README.rst` names, above the 40 s of `design.json`. The one
+  L0 iteration of the band run alone needs 921,600 cycles. The three mutation
+  survivors, with a proof for each that it changes no output at ten lanes, are
+  in `tb/README.rst`.
