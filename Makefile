@@ -111,7 +111,7 @@ OPENROAD_DRT   := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 # 8. Clock tree, then setup and hold repair at both corners
 CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_MACRO_GATE \
   CTS_SETUP_MARGIN HOLD_MARGIN
-$(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_VARS)))
+$(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/cts.tcl flow/scan_order.tcl $(SDC_FUNC),$(CTS_VARS)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call start_log,7_cts)
 	$(call run,7_cts,$(OPENROAD_ROUTE) flow/cts.tcl)
@@ -170,6 +170,17 @@ CLOCK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_SPEF_DIR ?=
 clock-report:
 	env CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_REPORT=$(REPORTS)/clock_tree.txt $(OPENROAD_ROUTE) scripts/clock_tree_report.tcl
+
+# Hold buffers traced to their endpoints, and timed without them in both modes
+HOLD_DB ?= $(BUILD)/7_cts.odb
+.PHONY: hold-report
+hold-report:
+	$(call start_log,hold_func)
+	$(call run,hold_func,env MODE=func HOLD_DB=$(HOLD_DB) HOLD_CHAINS=$(REPORTS)/hold_chains_func.txt $(OPENROAD) scripts/hold_buffers.tcl)
+	$(call start_log,hold_shift)
+	$(call run,hold_shift,env MODE=shift HOLD_DB=$(HOLD_DB) HOLD_CHAINS=$(REPORTS)/hold_chains_shift.txt $(OPENROAD) scripts/hold_buffers.tcl)
+	tclsh scripts/hold_table.tcl $(REPORTS)/hold_chains_func.txt $(REPORTS)/hold_chains_shift.txt > $(REPORTS)/hold_buffers.txt
+	@cat $(REPORTS)/hold_buffers.txt
 
 # Placed density (review finding R7) and global-route congestion (R6)
 MAP_DB ?= $(BUILD)/8_global_route.odb

@@ -88,6 +88,14 @@ if {$missing} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan order
+# Placement stitched the chains before the tree existed, so most links
+# joined flops on different leaf buffers and each such shift path needed
+# hold buffers for the skew between them. The chains are stitched again
+# here in the order of the tree.
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 puts "before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -184,3 +184,157 @@ from commit 0895bff on. It leaves 32 buffer inputs inside the tree over
 does not judge and the electrical check's 320 ps covers. The ring's input
 stage is still about 134 ps late against ring_clk's mean, within the 500 ps
 that 10 ns allows.
+
+Hold buffers of the tree stage, run C5
+--------------------------------------
+
+R2's tree stage (``7_cts``) inserted 9,719 hold buffers, 8% of its cells
+(R1 11,179), and C4 had shown that the clk skew does not set them. We traced
+them with ``make hold-report`` (``scripts/hold_buffers.tcl`` and
+``scripts/hold_table.tcl``) on a copy of R2's ``7_cts.odb``. The script
+groups the buffers into chains, each starting at a hold buffer that no other
+hold buffer drives, follows every chain through logic to the registers,
+macros and ports that end its paths, and classes the chain by its worst
+endpoint. The buffers are then taken out in memory and every endpoint is
+timed without them at SS and FF, with placement parasitics, once under the
+func constraints and once under the shift constraints, which took 199 s
+and 172 s at two threads on C5's database. The slack (ps) is that of each
+chain's worst endpoint in the functional mode:
+
+============  ======  =======  ========  =======  ========  =======  ========  =======
+Class         Chains  Buffers  FF worst  FF med   SS worst  SS med   fail FF   margin
+============  ======  =======  ========  =======  ========  =======  ========  =======
+scan SI       3,510   6,148    -51.0     +1.0     -78.2     +13.2    4,285     1,859
+D pins (clk)  3,034   3,273    -27.2     -6.3     -22.0     +5.2     2,409     864
+ring_clk      180     298      -85.5     +6.6     -119.5    +25.8    177       121
+============  ======  =======  ========  =======  ========  =======  ========  =======
+
+"fail FF" counts the buffers of chains whose worst endpoint misses hold at
+FF without them, and "margin" those whose endpoint meets hold at both
+corners and only falls short of the 10 ps ``HOLD_MARGIN``. Four buffers
+serve an endpoint that fails at SS alone. No chain ends at a macro pin, an
+output port or a clock-gate enable. 1,950 of the 3,034 D-pin chains end at
+the lanes' ``rd_sum`` registers.
+
+Cause
+~~~~~
+
+Scan SI pins take 63% of the buffers. Nothing lies between a QN and the
+next SI, so the shift path's hold slack is clk-to-QN less the hold time,
+the 8 ps uncertainty and whatever skew separates the two flops. The
+functional mode times it too, because the SDFHx1 Liberty has an SI hold arc
+without a ``when`` condition, which ``scan_en`` at 0 does not disable.
+``flow/global_place.tcl`` stitches the chains by position before the tree
+exists, and the tree builder clusters its sinks into leaves of about 16
+sinks. In R2, 11,962 of the 14,962 clk links (80%) and 670 of the 807
+ring_clk links joined flops on different leaf nets. Every SI endpoint that
+needed a buffer was of that kind:
+
+================  ======  =======  ========  ========
+Launching flop    Chains  Buffers  FF worst  FF med
+================  ======  =======  ========  ========
+same leaf net     0       0        none      none
+sibling leaf      67      67       +2.9      +8.5
+other leaf        3,442   6,079    -51.0     +0.7
+scan_in port      1       2        +24.3     +24.3
+================  ======  =======  ========  ========
+
+Of the twelve worst, eleven run from ``u_jacobian.out`` into the
+``u_jacobian.six_cycle.weigh[*].hold`` registers, both behind clock gates.
+We tested the other candidates in the same run. Endpoints that fail at SS
+alone account for 4 buffers, so the repair at SS is not the cause. The
+10 ps margin alone asked for 2,844 of the 9,719 (29%). We keep it, because
+R1's sign-off had only 3.1 ps of hold left at FF. Port paths show up only
+as D pins. The 198 D endpoints that only the shift
+constraints ask buffers for (501 buffers, in ``u_stream_input``,
+``u_band_writer`` and ``u_sequencer.pose``) all have an input port in their
+fan-in.
+
+By mode, 4,170 of the SI buffers are asked for by the functional check
+alone and 119 by both modes. The shift constraints leave the flops of
+4,185 of them untimed, because OpenSTA passes no clock through an ICG whose
+SE is held at 1, so the shift figures say nothing about gated flops. The
+clock arrivals are the same in both modes, so those links should need the
+buffers in shift too, where sign-off times them.
+
+Fix
+~~~
+
+``flow/scan_order.tcl``, sourced by ``flow/cts.tcl`` once the tree stands,
+stitches each chain again in the order of the tree. Each chain keeps its
+flops, its first flop at ``scan_in`` and its last at ``scan_out``, so chain
+lengths, balance and port paths are those of placement. The flops between
+follow a depth-first walk of the clock tree from the clock port, which
+takes the branches of a net in falling order of mean arrival and then the
+flops on the net, latest first. The script reads each chain back and stops
+on any difference. Eight buffers that had only fed old links were removed.
+
+A trial of the script on R2's tree, with the hold buffers taken out, cut
+the SI endpoints under 0 ps at FF from 1,682 to 11 and those under 10 ps
+from 4,138 to 38. C5 then ran the tree stage alone with the script in
+place, on R2's ``6_detail_place.odb`` and stamps (only ``cts.sha`` was
+rewritten). The tree appears to be R2's, with the same leaf changes before
+the reorder as the trial and the same worst hold slack before repair
+(-115.1 ps):
+
+    scan chain 0 on clk: 1871 flops, leaf changes 1426 before and 208 after
+    scan chain 8 on ring_clk: 808 flops, leaf changes 670 before and 83 after
+    buffers left without loads by the restitching, removed: 8
+    [INFO RSZ-0046] Found 1640 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3855 hold buffers.
+    ss setup WNS 20.0 ps  TNS 0.0 ps  hold WNS 15.0 ps
+    ff setup WNS 253.8 ps  TNS 0.0 ps  hold WNS 7.2 ps
+
+==========================================  ===================  ===================
+Figure (tree stage, placement parasitics)   R2                   C5
+==========================================  ===================  ===================
+clk links between different leaf nets       11,962 of 14,962     1,843 of 14,962
+hold endpoints found before hold repair     5,835                1,640
+hold TNS before hold repair                 -39,549 ps           -13,017 ps
+hold buffers                                9,719                3,855
+area added by hold repair                   +2.4%                +1.0%
+setup endpoints found before setup repair   61                   69
+SS setup WNS / TNS                          20.8 ps / 0          20.0 ps / 0
+SS hold WNS                                 8.4 ps               15.0 ps
+FF setup WNS / TNS                          253.6 ps / 0         253.8 ps / 0
+FF hold WNS                                 -4.1 ps              7.2 ps
+chain wire, flop to flop (Manhattan)        50,266 um            63,342 um
+chain links over 50 um                      6                    56
+run time, peak memory                       1,612 s, 2.9 GB      1,224 s, 2.6 GB
+threads                                     8                    2
+==========================================  ===================  ===================
+
+``make hold-report`` on C5's ``7_cts.odb`` gives (ps):
+
+============  ======  =======  ========  =======  ========  =======  ========  =======
+Class         Chains  Buffers  FF worst  FF med   SS worst  SS med   fail FF   margin
+============  ======  =======  ========  =======  ========  =======  ========  =======
+scan SI       32      46       -37.3     +6.9     -50.5     +27.2    24        22
+D pins (clk)  3,425   3,671    -26.9     -6.0     -22.4     +6.9     2,716     955
+ring_clk      33      138      -85.5     -81.7    -119.4    -112.5   137       1
+============  ======  =======  ========  =======  ========  =======  ========  =======
+
+The D-pin buffers rose by 398. In R2, 563 SI chains (1,676 buffers) also
+reached other endpoints and were counted under their SI pin, which may
+account for this, but it was not traced. The D pins, with the lanes'
+``rd_sum`` registers first, are now the largest class, and the ring's
+header registers (``u_ring.header_hops``, -119 ps at SS) the worst.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+R2's stage was not rerun at two threads, and its eight threads are the
+Makefile's setting rather than a figure from its log. The comparison rests
+on the tree being the same, as the leaf counts and the slack before repair
+suggest. After C5, the comment above ``tree_order`` in
+``flow/scan_order.tcl`` was reworded, so the file differs from C5's in
+that comment only, and its stamp reruns the stage. A rerun was stopped
+after 171 s because the machine had no free memory. ``make check-floorplan``
+on C5's ``7_cts.odb`` passed every chain check (nine chains from
+``scan_in`` to ``scan_out``, clk chains of 1,871 and 1,872 flops, no
+synchronizer on a chain). The scan shift simulation was not run on C5's
+netlist, nor were global route, detailed route or sign-off, so no figure
+here is from extracted parasitics. The chain wire grows by 13 mm, about 1%
+of G2's total. The R2 class table came from a version of
+``scripts/hold_buffers.tcl`` that still printed progress times and had no
+check for an empty endpoint report. The R1 database was not analysed.

@@ -82,13 +82,14 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make synth` | `build/rgbd_odometry/1_synth.v` and cell counts by unit |
 | `make floorplan` | die, macros, regions, pins and taps |
 | `make place` | scan swap, power grid, global placement with scan stitching, repair, detailed placement, timing reports |
-| `make cts`, `make route` | clock tree with setup and hold repair, then global and detailed route |
+| `make cts`, `make route` | clock tree, scan chains stitched again in tree order, setup and hold repair, then global and detailed route |
 | `make eco` | repair on the routed layout's own extraction, with the touched nets routed again |
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF |
 | `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks |
 | `make scan-shift`, `make xcheck` | shift through every scan chain of the final netlist; four-state Icarus run after reset |
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin; density and congestion maps |
+| `make hold-report` | the hold buffers of a database (`HOLD_DB`) traced to their endpoints, by endpoint class, with each endpoint's hold slack without them in both modes |
 | `make power-sources` | the bump feed points that sign-off's drop check uses |
 | `make ci-flow` | synthesis through global placement, then the floorplan check |
 | `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault` | show that each check rejects a broken input |
