@@ -109,8 +109,8 @@ OPENROAD_DRT   := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 .PHONY: cts route eco final gds clock-report maps
 
 # 8. Clock tree, then setup and hold repair at both corners
-CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_MACRO_GATE \
-  CTS_SETUP_MARGIN HOLD_MARGIN
+CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_GATE_CELL \
+  CTS_ENTRY_REACH CTS_ENTRY_BUFFER CTS_DELAY_BUFFER CTS_MAX_SLEW CTS_WIRE_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN
 $(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_VARS)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call start_log,7_cts)

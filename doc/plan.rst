@@ -160,7 +160,18 @@ The core clock tree starts from ``clk`` at the middle of the south edge and
 runs as a trunk along the long axis, with branches to the lane groups, the
 spine and the macro groups. The macro clock pins hang on the register tree
 behind their clock gates, not on a tree of their own, so that the macros and
-the registers that talk to them share insertion delay.
+the registers that talk to them share insertion delay. Every clock gate is
+sized up to ``ICGx4`` before the tree is built, since the wrapper's ``ICGx1``
+gives a slow edge even at two loads, and a tree wire that still gives an edge
+over 60 ps at SS gets a buffer halfway along.
+
+``ring_clk`` enters on the west edge, but most of the ring's registers sit east
+of the spine. The ring's input stage and reset synchronizer stand beside the
+pin, at the end of the ring tree's longest branch, so the tree stage clocks
+them from a branch of their own on the pin's net. A chain of delay buffers on
+that branch brings them to the ring's mean arrival at SS, from which the
+ring's port budgets count. Without it they were clocked 85 ps after the mean
+on R2's tree and up to 188 ps after it at sign-off on R1.
 
 Scan and threshold voltage
 --------------------------

@@ -9,18 +9,16 @@ if {$missing} {
 }
 estimate_parasitics -placement
 
-# Macro clock gates
-# Each macro's clock pin (25 fF) hangs alone on its own clock gate, which
-# the RTL instantiates at the smallest size. Those gates are sized up, or
-# the macro clock edge is far slower than any register's.
+# Clock gates
+# The RTL instantiates every clock gate at the smallest size, whose edge is
+# slow even at two loads (78 ps at SS on a lane gate of R2), and far slower
+# on a macro's 25 fF clock pin. All of them are sized up before the tree is
+# built, so that the tree balances the delays of the final gates.
 set block [ord::get_db_block]
+set gate_cell [lindex [get_lib_cells */$::env(CTS_GATE_CELL)] 0]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
-      replace_cell [sta::find_instance [$gate getName]] [lindex [get_lib_cells */$::env(CTS_MACRO_GATE)] 0]
-    }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [sta::find_instance [$inst getName]] $gate_cell
   }
 }
 
@@ -73,6 +71,183 @@ foreach stray $strays {
   puts "stray sink [[$iterm getInst] getName] given clkbuf_stray_$index"
   incr index
 }
+
+# Ring entry branch
+# Most ring registers sit east of the spine, but the ring's input stage and
+# reset synchronizer stand at the west edge beside the ring_clk pin, at the
+# end of the ring tree's longest branch (+85 ps against the ring's mean at SS
+# on R2). Those sinks are clocked instead from a branch of their own on the
+# pin's net, which gets delay buffers until it reaches the ring's mean
+# arrival at the slow corner, from which the ring's port budgets count.
+proc middle_arrival {pin corner} {
+  set values {}
+  foreach vertex [$pin vertices] {
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
+          lappend values [$path arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]]
+}
+proc entry_offset {pins} {
+  sta::worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [middle_arrival $pin ss]}]
+  }
+  return [expr {$sum / [llength $pins] - [mean_clock_arrival ring_clk ss]}]
+}
+
+set ring_pin [$block findBTerm ring_clk]
+set ring_net [$ring_pin getNet]
+lassign [$ring_pin getFirstPinLocation] found pin_x pin_y
+set reach [expr {$::env(CTS_ENTRY_REACH) * $dbu}]
+set entry_net [odb::dbNet_create $block clknet_ring_entry]
+$entry_net setSigType CLOCK
+set entry_pins {}
+set left_nets {}
+set sum_x 0
+set sum_y 0
+foreach pin [all_registers -clock_pins] {
+  if {"ring_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  dict set left_nets [$iterm getNet] 1
+  $iterm disconnect
+  $iterm connect $entry_net
+  lappend entry_pins $pin
+  incr sum_x $x
+  incr sum_y $y
+}
+if {![llength $entry_pins]} {
+  fail "no ring_clk sink lies within $::env(CTS_ENTRY_REACH) um of the ring_clk pin"
+}
+set entry_x [expr {$sum_x / [llength $entry_pins]}]
+set entry_y [expr {$sum_y / [llength $entry_pins]}]
+set head [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENTRY_BUFFER)] clkbuf_ring_entry]
+$head setLocation $entry_x $entry_y
+$head setPlacementStatus PLACED
+[$head findITerm A] connect $ring_net
+[$head findITerm Y] connect $entry_net
+
+# A leaf buffer that served only these sinks is removed, with any branch
+# buffer above it that is left without loads.
+set removed 0
+dict for {net _} $left_nets {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cell [lindex [get_lib_cells */$::env(CTS_DELAY_BUFFER)] 0]
+set location [list [expr {double($entry_x) / $dbu}] [expr {double($entry_y) / $dbu}]]
+set offset [entry_offset $entry_pins]
+set step 0.0
+set stages 0
+while {$offset + $step / 2 < 0 && $stages < 20} {
+  insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin "[$head getName]/A"] -location $location \
+    -buffer_name clkbuf_ring_delay_$stages -net_name clknet_ring_delay_$stages
+  foreach iterm [[[$head findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set head [$iterm getInst]
+    }
+  }
+  [[$head findITerm Y] getNet] setSigType CLOCK
+  set previous $offset
+  set offset [entry_offset $entry_pins]
+  set step [expr {$offset - $previous}]
+  incr stages
+}
+puts [format "ring entry: %d sinks, %d buffers removed, %d delay buffers, %+.1f ps from the ring's mean at SS" \
+  [llength $entry_pins] $removed $stages $offset]
+
+# Long clock wires
+# A few branch nets of the tree reach loads 60 to 135 um from their BUFx12f,
+# where the wire alone makes the edge slow (106 ps at SS). The loads over
+# CTS_MAX_SLEW, in groups within CTS_CLUSTER_DIAMETER of each other, get a
+# buffer halfway along the wire.
+estimate_parasitics -placement
+sta::worst_slack -max
+set scene [sta::find_scene ss]
+set wire_cell [lindex [get_lib_cells */$::env(CTS_WIRE_BUFFER)] 0]
+set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set slow {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max false 3]
+    if {$slew > $::env(CTS_MAX_SLEW)} {
+      lappend loads [list $pin $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {$driver ne "" && [llength $loads] && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend slow $driver $loads
+  }
+}
+set index 0
+foreach {driver loads} $slow {
+  lassign [$driver getLocation] driver_x driver_y
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] pin iterm first_x first_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load pin iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    set x [expr {($driver_x + double($sum_x) / [llength $group]) / 2 / $dbu}]
+    set y [expr {($driver_y + double($sum_y) / [llength $group]) / 2 / $dbu}]
+    insert_buffer -buffer_cell $wire_cell -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+      -buffer_name clkbuf_wire_$index -net_name clknet_wire_$index
+    [[lindex $group 0 1] getNet] setSigType CLOCK
+    incr index
+  }
+}
+puts "long clock wires: $index buffers on [expr {[llength $slow] / 2}] nets"
+
 unset_dont_use $other_vt
 set_cells_dont_use
 

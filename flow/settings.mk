@@ -92,7 +92,17 @@ export CTS_CLUSTER_DIAMETER := 20
 # gets a buffer of its own.
 export CTS_STRAY_DISTANCE   := 50
 export CTS_STRAY_BUFFER     := BUFx4_ASAP7_75t_L
-export CTS_MACRO_GATE       := ICGx4_ASAP7_75t_L
+export CTS_GATE_CELL        := ICGx4_ASAP7_75t_L
+# Ring sinks this close to the ring_clk pin (um) are clocked from a branch of
+# their own, delayed to the ring's mean arrival.
+export CTS_ENTRY_REACH      := 50
+export CTS_ENTRY_BUFFER     := BUFx4_ASAP7_75t_L
+export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
+# Clock inputs slower than this at SS (ps) get a buffer halfway along their
+# wire. Long wires are nearly as slow at TT, where the specification allows
+# 60 ps at a clock pin.
+export CTS_MAX_SLEW         := 60
+export CTS_WIRE_BUFFER      := BUFx12f_ASAP7_75t_L
 # Setup is repaired with room for the global route's longer wires, and hold
 # with room for the step from estimated to extracted parasitics (ps).
 export CTS_SETUP_MARGIN     := 20

@@ -184,3 +184,188 @@ from commit 0895bff on. It leaves 32 buffer inputs inside the tree over
 does not judge and the electrical check's 320 ps covers. The ring's input
 stage is still about 134 ps late against ring_clk's mean, within the 500 ps
 that 10 ns allows.
+
+Clock tree run C6 on R2's placement
+-----------------------------------
+
+C6 reruns the clock tree stage (``make cts``, ``flow/cts.tcl``) on R2's
+detailed placement with three changes to the tree. The own clock report
+(``make clock-report``, ``scripts/clock_tree_report.tcl``) now measures
+insertion delay the way the port budgets do. Stages 1 to 6 and their stamps
+were copied from R2's build folder, and their content stamps were unchanged,
+so only the tree stage ran. It ran at two threads and took 2,201 s (peak
+2.4 GB), against R2's 1,612 s at eight. The figures below come from the
+clock report, as changed here, on R2's ``7_cts.odb`` and on C6's, with
+placement parasitics and the clock estimated on M5.
+
+Ring input stage
+~~~~~~~~~~~~~~~~
+
+Most of the ring's registers sit east of the spine (90% of them at x = 247
+to 299 um), but the 16 registers of its input stage and the ring's
+reset synchronizer stand at the west edge beside the ``ring_clk`` pin. The
+tree builder roots the ring's tree between the two groups, at (152.9, 92.1)
+on R2, so the west group hangs at the end of its longest branch. On R2's
+tree the input stage was clocked 85 ps after the ring's mean at SS, and
+sign-off saw up to 188 ps on R1. R2's hold repair began on the ring's input
+registers, and 583 lines of its log name a ``u_ring`` endpoint:
+
+    [INFO RSZ-0046] Found 5835 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -115.124 | -39549.074 | u_ring.header_hops[1]$_DFF_P_/D
+
+The tree stage now moves the ring sinks within 50 um of the pin
+(``CTS_ENTRY_REACH``) onto a branch of their own. A BUFx4 beside them drives
+the branch from the pin's net, and the leaf buffer that is left without
+loads is removed. Delay buffers (BUFx2) are then added ahead of the BUFx4
+until the group's mean arrival is within half a buffer of the ring's mean
+at SS. The stage reads that mean with ``mean_clock_arrival``, the procedure
+from ``/opt/signoff/sdc.tcl`` that the constraints already source for the
+port budgets. In C6:
+
+    ring entry: 18 sinks, 1 buffers removed, 9 delay buffers, +4.8 ps from the ring's mean at SS
+
+Hold repair now starts elsewhere, and no line of it names a ``u_ring``
+endpoint:
+
+    [INFO RSZ-0046] Found 5308 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -73.942 | -37068.094 | u_band_writer.wr_data[118]$_SDFFE_PP0P_/SI
+
+Between the 17 ring input ports and the registers they feed there are now
+51 buffers, input buffers included, at most 3 on one port. R2 had 156, up
+to 10 on one port (counted on both databases by a short odb script).
+
+Clock edges inside the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R2's tree left 36 clock inputs inside the tree over 60 ps at TT. The worst
+was ``clkbuf_leaf_13_u_jacobian.six_cycle.step[17].u_step_gate.gclk/A`` at
+104.2 ps. There were two causes. The RTL places every clock gate as an
+ICGx1, whose edge was 62 to 87 ps at SS on one or two loads. Nine branch
+nets driven by BUFx12f reach loads 60 to 135 um away, where the wire alone
+makes the edge slow. A trial on R2's tree sized the ten lane gates and a
+bank gate to ICGx4, which brought their loads from 62 to 87 ps down to 21
+to 28 ps at SS. Sizing the long-wire drivers up to BUFx24 gained only 4 to
+10 ps, for example:
+
+    SIZE clknet_1_1_1_clk BUFx12f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L input 23.8 ss 105.4 -> 98.4 tt 99.5 -> 95.1 hpwl 156.0
+
+The tree stage now sizes every clock gate to ICGx4 (``CTS_GATE_CELL``)
+before the tree is built. This includes the eight macro gates that it
+already sized. After the tree, each group of loads over 60 ps at SS
+(``CTS_MAX_SLEW``) on a buffer-driven clock net gets a BUFx12f halfway
+along its wire. In C6 that was:
+
+    long clock wires: 20 buffers on 9 nets
+
+The gate models in ``tb/gate/icg_cell.v`` already cover ICGx4. No slew limit
+was added to the constraints, so the specification's slew script for clock
+paths is not needed for this change.
+
+Mean insertion in the own report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On R1's final database with sign-off's SPEF, the report put clk's mean
+insertion at SS at 477 ps, against 444 ps in sign-off's reference. The
+report took each register's late arrival. Sign-off's port budgets count
+from the arrival midway between the early and the late path. With 5%
+derates both ways, the late arrival is about 5% above that. We ran a session
+on R1's ``final.odb`` with sign-off's ``SS.spef`` and only the slow corner
+loaded. Over the same 14,976 register clock pins it gave:
+
+    MEAN clk       ss  late     476.68 ps over 14976
+    MEAN clk       ss  early    410.63 ps over 14976
+    MEAN clk       ss  mid      443.66 ps over 14976
+
+``mean_clock_arrival clk ss`` gave 443.66 ps in the same session.
+
+Sign-off's own figure is 443.658 ps (the mean of the ``sink`` lines in its
+``func/SS`` timing facts). For ring_clk it is 318.063 ps, against 318.06 ps
+in the same session. The midpoint of the rising arrivals gives sign-off's
+figure to 0.01 ps with the kit's stock Liberty, so the other candidates add
+nothing. These are the SPEF reading of the clock nets, the choice of sinks
+(both leave the macro pins out), the rise or fall edge, source latency and
+the driver slew at the root. The late figure of one corner (476.68 ps)
+also agrees with the 477 ps recorded for the old report, which loads three
+corners, so the corners loaded together were not a cause either. The report now takes the midpoint
+for every insertion, skew and port-register figure. Its port-register
+table also shows the earliest and the latest register, and splits them by
+input and output ports.
+
+The report as changed was not run on R1 (see below). On R2's ``7_cts.odb``
+it puts clk's mean at SS at 378.9 ps, where the late arrival gave 407.2 ps.
+
+Port registers of clk on R2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R1's latest clk port register stood 49.8 ps after the mean at SS at
+sign-off. On R2's ``7_cts.odb`` the report puts clk's port registers
+between -23.7 and +17.0 ps of the mean at SS (-18.5 and +11.2 ps at FF).
+The earliest is ``g_lane[0].u_lane.active.operand_plain[8]``. Tree C4 thus
+keeps them within the 50 ps on R2's placement. The old report, with late
+arrivals, gave -23.9 ps on the same database. C6 widens the range to -35.3
+to +21.0 ps at SS, with the same register earliest.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ======================
+Figure (clock report, midpoint arrivals)       R2 ``7_cts.odb``        C6 ``7_cts.odb``
+=============================================  ======================  ======================
+clk mean insertion at SS / FF                  378.9 / 229.1 ps        359.3 / 217.5 ps
+clk skew at SS / TT / FF                       117.4 / 87.6 / 70.4 ps  108.1 / 82.0 / 67.0 ps
+clk port registers at SS, earliest / latest    -23.7 / +17.0 ps        -35.3 / +21.0 ps
+clk port registers at FF, earliest / latest    -18.5 / +11.2 ps        -23.7 / +13.4 ps
+ring_clk mean insertion at SS / FF             229.4 / 146.0 ps        228.0 / 144.3 ps
+ring_clk skew at SS                            95.1 ps                 20.6 ps
+ring input stage against its mean, SS          -0.1 to +85.5 ps        +1.6 to +8.7 ps
+ring input stage against its mean, TT          -0.6 to +68.0 ps        -6.4 to +4.0 ps
+ring input stage against its mean, FF          -0.7 to +57.3 ps        -16.2 to +3.9 ps
+clock inputs in the tree over 60 ps at TT      36 (worst 104.2 ps)     0 (worst 58.3 ps)
+worst register clock-pin slew at TT            52.5 ps                 52.6 ps
+buffers from ring input ports to registers     156 (10 on one port)    51 (3 on one port)
+hold buffers                                   9,719                   9,178
+hold WNS before repair                         -115.1 ps               -73.9 ps
+setup WNS at SS / FF after the stage           +20.8 / +253.6 ps       +20.5 / +254.3 ps
+hold WNS at SS / FF after the stage            +8.4 / -4.1 ps          +11.9 / +3.8 ps
+run time of the stage                          1,612 s at 8 threads    2,201 s at 2 threads
+=============================================  ======================  ======================
+
+The slack rows are the stage's own last lines, with both corners loaded and
+placement parasitics:
+
+    ss setup WNS 20.5 ps  TNS 0.0 ps  hold WNS 11.9 ps
+    ff setup WNS 254.3 ps  TNS 0.0 ps  hold WNS 3.8 ps
+
+The ring input stage rows cover the 20 registers that the report finds from
+the ring's input ports. ``word_valid`` is one of them and sits in the east
+group. The hold-buffer work in another clone was not part of C6, and the
+drop from 9,719 to 9,178 comes from these tree changes alone.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The first attempt at C6 stopped after 175 s with ``Error: cts.tcl, 97
+  extra characters after close-brace``. ``flow/cts.tcl`` had been edited
+  (comments and one unused line) while the stage was running, and the
+  session evidently read the script as it went. The stage was started again on the final file, which is the one
+  its stamp records.
+* C6 was not taken through global route, detailed route or sign-off. The
+  ring's delay buffers are mostly cell delay, while the tree's wires grow
+  when routed (the ring's mean at SS was 318 ps at sign-off on R1). So the
+  input stage is likely to land some tens of ps before the mean at
+  sign-off. That is well inside the 500 ps, but it was not measured.
+* clk's earliest port register moved from -23.7 to -35.3 ps at SS. That is
+  inside the 50 ps at this stage, but routing moved R1's latest port
+  register to +49.8 ps, so this margin must be checked again on the routed
+  layout.
+* The report as changed was not run on R1's final database with sign-off's
+  three SPEF files. The routed run beside this work left 3 to 5 GB of
+  memory free. The midpoint rule was checked on R1 in a one-corner session
+  only.
+* The stage stops at 20 delay buffers on the ring branch without failing.
+  Its ``fail`` when no ring sink lies within reach of the pin was never
+  seen to trigger.
+* The ring pin's own net (``wire3264/A``) stays at 74.1 ps at SS (58.3 ps at
+  TT), because the long-wire step only treats nets driven by a buffer.
+* The macro clock pins are 68.1 ps at SS on both trees. Sign-off judges them
+  at TT, where they are 46.6 ps.

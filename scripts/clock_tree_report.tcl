@@ -90,17 +90,27 @@ foreach inst [$block getInsts] {
 }
 
 # Rising arrival at a pin, by clock and corner, from the timer's own tags
+# The arrival is taken midway between the early and the late path, as the
+# port budgets' reference counts it. The late arrival alone carries the whole
+# late derate and reads about 5% above that reference.
 proc arrivals {pin} {
-  set found {}
+  set times {}
   foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-        dict set found $clock $corner [expr {[$path arrival] * 1e12}]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+          dict lappend times [list $clock $corner] [expr {[$path arrival] * 1e12}]
+        }
       }
+      $paths finish
     }
-    $paths finish
+  }
+  set found {}
+  dict for {key values} $times {
+    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    dict set found {*}$key $middle
   }
   return $found
 }
@@ -130,7 +140,7 @@ proc summary {values} {
     [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
 }
 
-note "\nInsertion delay at the clock pins (ps)"
+note "\nInsertion delay at the clock pins, midway between early and late (ps)"
 note [format "%-9s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min mean max skew]
 foreach clock {clk ring_clk} {
   foreach corner $corners {
@@ -178,36 +188,46 @@ proc port_flops {net forward} {
   return $found
 }
 set port_clock_pins {}
+set port_sides {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk ring_clk scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
-  foreach inst [port_flops [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "inputs" : "outputs"}]
+  foreach inst [port_flops [$bterm getNet] [expr {$side eq "inputs"}]] {
     set pin [sta::find_pin "[$inst getName]/CLK"]
     if {$pin ne "NULL"} {
       dict set port_clock_pins [get_full_name $pin] $pin
+      dict set port_sides [get_full_name $pin] $side 1
     }
   }
 }
 note "\nRegisters on port paths against their clock's mean (ps)"
-note [format "%-9s %-6s %6s %8s %8s  %s" clock corner count mean worst register]
+note [format "%-9s %-6s %-8s %6s %8s %8s %8s  %s" clock corner ports count mean earliest latest "farthest register"]
 set offsets [dict create]
 dict for {name pin} $port_clock_pins {
   dict for {clock by_corner} [arrivals $pin] {
     dict for {corner time} $by_corner {
       set values [dict get $times [list $clock $corner register]]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      dict lappend offsets [list $clock $corner] [list [expr {$time - $mean}] $name $mean]
+      foreach group [list all {*}[dict keys [dict get $port_sides $name]]] {
+        dict lappend offsets [list $clock $corner $group] [list [expr {$time - $mean}] $name $mean]
+      }
     }
   }
 }
 foreach clock {clk ring_clk} {
   foreach corner $corners {
-    set key [list $clock $corner]
-    if {![dict exists $offsets $key]} continue
-    set items [dict get $offsets $key]
-    set worst [lindex [lsort -real -decreasing -index 0 [lmap item $items {
-      list [expr {abs([lindex $item 0])}] {*}$item}]] 0]
-    lassign $worst size offset name mean
-    note [format "%-9s %-6s %6d %8.1f %+8.1f  %s" $clock $corner [llength $items] $mean $offset $name]
+    foreach group {all inputs outputs} {
+      set key [list $clock $corner $group]
+      if {![dict exists $offsets $key]} continue
+      set items [dict get $offsets $key]
+      set sorted [lsort -real -index 0 $items]
+      set earliest [lindex $sorted 0 0]
+      set latest [lindex $sorted end 0]
+      set farthest [lindex $sorted [expr {abs($earliest) > abs($latest) ? 0 : "end"}]]
+      lassign $farthest offset name mean
+      note [format "%-9s %-6s %-8s %6d %8.1f %+8.1f %+8.1f  %s" $clock $corner $group [llength $items] $mean \
+        $earliest $latest $name]
+    }
   }
 }
 

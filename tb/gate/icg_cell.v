@@ -17,7 +17,7 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-// The clock tree stage sizes the macro clock gates up to this one
+// The clock tree stage sizes every clock gate up to this one
 module ICGx4_ASAP7_75t_L (
   input  CLK,
   input  ENA,

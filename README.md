@@ -107,20 +107,24 @@ committed test cases.
   R1's routed database repaired the 83 slew misses, but the incremental
   detailed route passed 28 GB and was stopped (`runs/eco.rst`).
 - Own checks in R1: scan_shift and xcheck stopped on a missing model of
-  ICGx4, to which the tree stage sizes the macro clock gates, and the
+  ICGx4, to which the tree stage sizes the clock gates, and the
   lane-loop and utilization report did not find sign-off's SPEF files.
   Both are mended, and on their rerun on R1's final database every own
   check passed (`runs/signoff.rst`).
-- The own clock report reads sign-off's SPEF on a final database, and still
-  puts clk's mean insertion at SS at 477 ps on R1 against sign-off's 444 ps.
-  The cause of the difference has not been found.
+- The own clock report read clk's mean insertion at SS as 477 ps on R1
+  against sign-off's 444 ps, because it took the late arrival alone. It now
+  takes the arrival midway between early and late, as the port budgets do.
+  That rule gave 443.66 ps on R1 in a session of one corner, sign-off's
+  figure (`CLOCK_RECORD.rst`).
 - Cell count: 112,598 against a plan of about 52,000 (`runs/synthesis.rst`).
   Ten lanes is the smallest count that meets the throughput limit.
 - Clock tree: TritonCTS's tree, whose top runs along the long axis, not a
-  trunk of our own. The ring's input stage stands at the west edge and its
-  registers lie about 190 ps after ring_clk's mean, within the 500 ps that
-  10 ns allows but the cause of slow hold repair. The tree stage adds about
-  11,000 hold buffers.
+  trunk of our own. The ring's input stage stood about 190 ps after
+  ring_clk's mean on R1. The tree stage now clocks it from a branch of its
+  own, delayed to the mean, which on R2's placement (run C6 in
+  `CLOCK_RECORD.rst`) left it within 9 ps of the mean at SS (16 ps at FF)
+  and cut the tree stage's hold buffers from 9,719 to 9,178. C6 has not
+  been routed.
 - Detailed routing needs about 46 GB and 2.3 hours at 10 threads; a 32 GB
   swap file was added to the 47 GB machine for it.
 - The six bench runs take 49 to 66 s, above the 40 s of `design.json`.
