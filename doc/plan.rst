@@ -179,9 +179,11 @@ worst slack at each corner and their Vt mix.
 Floorplan
 ---------
 
-The die is a 4:1 rectangle with its long edges north and south. Its area comes
-from the synthesized cells at 52% utilization, counted as cells plus macros
-over the core. The plan's estimate of about 7,200 um2 of cells and 11,236 um2
+The die is a 4:1 rectangle with its long edges north and south, fixed at
+461.16 x 115.29 um (53,167 um2) for the frozen RTL. That is the outline that
+52% utilization, counted as cells plus macros over the core, gave the
+synthesized netlist (run S3), and the floorplan stage now takes it as a
+constant instead of deriving it from each synthesis. The plan's estimate of about 7,200 um2 of cells and 11,236 um2
 of macros gives a core of about 35,400 um2, roughly 376 x 94 um. The macros
 are 16.72 x 84 um and stand upright only (R0 or MY), because their pins are M4
 squares along one long side that only an M4 wire from that side reaches. Each
@@ -190,10 +192,11 @@ spans nearly the core's height, and only M6 crosses a macro east to west.
 From west to east:
 
 1. four macros of the banks with row bit 0 (banks 0 and 1),
-2. lanes 0 to ceil(LANES/2)-1,
+2. lanes 0 to ceil(LANES/2)-1, the last two of them in the strip above the
+   macros,
 3. the spine: stream input, band writer, warp, sample, residual and weight,
    Jacobian, sequencer and the pose and sums ports,
-4. the remaining lanes,
+4. the remaining lanes, again with the last two above the macros,
 5. four macros of the banks with row bit 1 (banks 2 and 3).
 
 In each group the two macros of a bank face each other (MY, then R0) across a
@@ -204,10 +207,17 @@ the south and the solver ports leave it to the north. The Jacobian rows are
 registered once at the entry to each lane group. The ring and scan pins use
 the edges beside the end macros.
 
-The spine and lane region widths are set from the first synthesis, unit by
-unit, at about 45% local density, because the spine carries 1,024 read bits and
-335 port pins and the scan swap, taps, clock tree and repair add 10 to 15
-points of density.
+The macros are 84 um tall, so each macro group leaves a strip of 25.6 um of
+rows above it, about 9% of the core. Early placements left it almost empty
+but for buffers while the spine stood near 48% and one Jacobian patch at
+100%. Two lanes of each side (lanes 3 and 4 in the west, 8 and 9 in the east
+at ten lanes) are therefore placed in the strip above their macro group, side
+by side, with the last one next to its side's band. The other lanes are bands
+across the full core height against the spine. The spine and the bands share
+the room between the macro groups in proportion to their synthesized area,
+which gives them a local density of about 43%, because the spine carries
+1,024 read bits and 335 port pins and the scan swap, taps, clock tree and
+repair add 10 to 15 points of density. The strip lanes start near 30 to 34%.
 
 Power
 -----

@@ -36,20 +36,14 @@ if {[llength $macros] != 8} {
 }
 
 # Outline
-# The die is DIE_ASPECT times as wide as it is high, and the core inside
-# its margin holds cells and macros at CORE_UTIL:
-#   (aspect*H - 2m) (H - 2m) = area / util
+# The die is fixed for the frozen RTL. The core keeps a margin of
+# CORE_MARGIN and a whole number of rows and sites.
 set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set rows [expr {int(($die_height - 2 * $margin) / $row_height + 1e-6)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$aspect * $die_height}]
-set sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
+set sites [expr {int(($die_width - 2 * $margin) / $site_width + 1e-6)}]
 set core_width [expr {$sites * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
@@ -159,9 +153,11 @@ foreach inst [$block getInsts] {
 }
 
 # Regions
-# Lanes 0 to ceil(L/2)-1 sit west of the spine and the rest east, each
-# lane a band across its side, against the spine. Widths follow the
-# synthesized area at LOCAL_DENSITY over the full core height.
+# Lanes 0 to ceil(L/2)-1 sit west of the spine and the rest east. On each
+# side the last STRIP_LANES lanes go to the strip above the macro group,
+# side by side, and the others are bands across the full core height
+# against the spine. The spine and the bands share the room between the
+# macro groups in proportion to their synthesized area.
 # The lanes and the bank channels are fenced. The spine is not: it is held
 # in the middle by the lane fences on either side, and a fence of its size
 # (about 100,000 cells) made detailed placement 50 times slower.
@@ -179,6 +175,18 @@ if {$lane_count < 7 || $lane_count > 14} {
 }
 set west_lanes [lrange $lanes 0 [expr {($lane_count + 1) / 2 - 1}]]
 set east_lanes [lrange $lanes [expr {($lane_count + 1) / 2}] end]
+set strip_count $::env(STRIP_LANES)
+if {$strip_count < 0 || $strip_count >= [llength $east_lanes]} {
+  fail "STRIP_LANES $strip_count leaves no band lane on the east side"
+}
+set west_strip [lrange $west_lanes end-[expr {$strip_count - 1}] end]
+set east_strip [lrange $east_lanes end-[expr {$strip_count - 1}] end]
+if {$strip_count == 0} {
+  set west_strip {}
+  set east_strip {}
+}
+set west_band [lrange $west_lanes 0 end-$strip_count]
+set east_band [lrange $east_lanes 0 end-$strip_count]
 
 set spine_units {}
 foreach unit $units {
@@ -198,15 +206,13 @@ proc area_of {units} {
   return $sum
 }
 
-set density $::env(LOCAL_DENSITY)
-set spine_width [expr {[area_of $spine_units] / ($density * $core_height)}]
-set west_width [expr {[area_of $west_lanes] / ($density * $core_height)}]
-set east_width [expr {[area_of $east_lanes] / ($density * $core_height)}]
 set spine_center [expr {($core_x0 + $core_x1) / 2.0}]
 set middle_x0 $core_x0
 set middle_x1 $core_x1
+set macro_top $core_y0
 foreach inst $macros {
   set box [$inst getBBox]
+  set macro_top [expr {max($macro_top, [$box yMax] / double($dbu))}]
   if {[$box xMax] < $spine_center * $dbu} {
     set middle_x0 [expr {max($middle_x0, [$box xMax] / double($dbu) + $halo)}]
   } else {
@@ -214,22 +220,17 @@ foreach inst $macros {
   }
 }
 
-# Where the macro groups leave too little room, the regions share what is
-# left and their density rises above LOCAL_DENSITY, up to LOCAL_DENSITY_MAX.
-set needed [expr {$spine_width + $west_width + $east_width}]
 set room [expr {$middle_x1 - $middle_x0}]
-if {$needed > $room} {
-  set scale [expr {$room / $needed}]
-  set density [expr {$density / $scale}]
-  puts [format "regions need %.1f um between the macro groups, which leave %.1f um: local density %.1f%%" \
-    $needed $room [expr {100 * $density}]]
-  if {$density > $::env(LOCAL_DENSITY_MAX)} {
-    fail "local density of the spine and lanes above $::env(LOCAL_DENSITY_MAX)"
-  }
-  set spine_width [expr {$spine_width * $scale}]
-  set west_width [expr {$west_width * $scale}]
-  set east_width [expr {$east_width * $scale}]
+set needed_area [expr {[area_of $spine_units] + [area_of $west_band] + [area_of $east_band]}]
+set density [expr {$needed_area / ($room * $core_height)}]
+puts [format "spine and band lanes: %.1f um2 in %.1f um between the macro groups, local density %.1f%%" \
+  $needed_area $room [expr {100 * $density}]]
+if {$density > $::env(LOCAL_DENSITY_MAX)} {
+  fail "local density of the spine and lanes above $::env(LOCAL_DENSITY_MAX)"
 }
+set spine_width [expr {[area_of $spine_units] / ($density * $core_height)}]
+set west_width [expr {[area_of $west_band] / ($density * $core_height)}]
+set east_width [expr {[area_of $east_band] / ($density * $core_height)}]
 
 set spine_x0 [snap [expr {$spine_center - $spine_width / 2}] $core_x0 $site_width]
 set spine_x1 [snap [expr {$spine_center + $spine_width / 2}] $core_x0 $site_width]
@@ -254,7 +255,7 @@ proc make_region {name box members} {
 }
 
 # Bands are stacked from the south, sized by each lane's own area.
-foreach {side lanes_here x0 x1} [list west $west_lanes $west_x0 $spine_x0 east $east_lanes $spine_x1 $east_x1] {
+foreach {side lanes_here x0 x1} [list west $west_band $west_x0 $spine_x0 east $east_band $spine_x1 $east_x1] {
   set y $core_y0
   set side_area [area_of $lanes_here]
   foreach lane $lanes_here {
@@ -266,6 +267,24 @@ foreach {side lanes_here x0 x1} [list west $west_lanes $west_x0 $spine_x0 east $
     regexp {\[(\d+)\]} $lane -> index
     make_region lane_$index [list $x0 $y $x1 $y_next] [list $lane]
     set y $y_next
+  }
+}
+
+# Strip lanes share the rows above their macro group, from the first row
+# clear of the macro halo, and the last lane of a side sits next to its band.
+set lane_strip_y0 [expr {$core_y0 + ceil(($macro_top + $halo - $core_y0) / $row_height - 1e-6) * $row_height}]
+foreach {side lanes_here x0 x1} [list west $west_strip $core_x0 $west_x0 east [lreverse $east_strip] $east_x1 $core_x1] {
+  if {![llength $lanes_here]} continue
+  set x $x0
+  set side_area [area_of $lanes_here]
+  foreach lane $lanes_here {
+    set x_next [snap [expr {$x + ($x1 - $x0) * [area_of $lane] / $side_area}] $core_x0 $site_width]
+    if {$lane eq [lindex $lanes_here end]} {
+      set x_next $x1
+    }
+    regexp {\[(\d+)\]} $lane -> index
+    make_region lane_$index [list $x $lane_strip_y0 $x_next $core_y1] [list $lane]
+    set x $x_next
   }
 }
 

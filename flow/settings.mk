@@ -46,15 +46,17 @@ export ADDER_MAP     := +/choices/kogge-stone.v
 export ABC_SCRIPT    ?= flow/abc_delay.abc
 
 # Floorplan
-export CORE_UTIL     := 0.52
-export DIE_ASPECT    := 4
+# The outline is fixed at 461.16 x 115.29 um, which 52% utilization gave
+# the frozen RTL's cells and macros at an aspect ratio of 4.
+export DIE_WIDTH     := 461.16
+export DIE_HEIGHT    := 115.29
 # The margin is a whole number of rows (0.27 um) and of M4 tracks (0.048 um),
 # so that macros on the south core edge have their M4 pins on track.
 export CORE_MARGIN   := 2.16
 export MACRO_CHANNEL := 10.0
 export MACRO_HALO    := 1.08
-export LOCAL_DENSITY := 0.45
 export LOCAL_DENSITY_MAX := 0.60
+export STRIP_LANES   := 2
 export TAP_DISTANCE  := 25
 export LANE_MODULE   := normal_lane
 export LANE_SUMS     := *.sum\\[* *.sums\\[*

@@ -125,3 +125,48 @@ repair and legalization   858 s         286 s
 ========================  ============  ============
 
 The setup-repair margin is still 0, and the timing is with ideal clocks.
+
+P4: fixed outline, lanes above the macros
+-----------------------------------------
+
+P4 places S3's netlist (commit 02b93a2) on the outline that is now fixed at
+461.16 x 115.29 um. P2's and P3's maps showed the 25.6 um of rows above each
+macro group, about 9% of the core, holding almost nothing but buffers, while
+the spine averaged 56.6% and one Jacobian patch stood at 100%. P4 moves two
+lanes of each side (3 and 4, 8 and 9) into those strips, side by side, and
+lets the spine and the remaining bands share the room between the macro
+groups in proportion to their area. The floorplan report gives:
+
+========================  ==================  ==================
+Region                    P3                  P4
+========================  ==================  ==================
+spine                     124.7 to 336.5 um   113.6 to 347.7 um
+spine local density       47.7%               43.1%
+band lanes                five a side, 48%    three a side, 43%
+strip lanes               none                four, 29 to 34%
+========================  ==================  ==================
+
+The first try stopped in global placement (GPL-0301, a region at 822%
+utilization). The loose-cell step ahead of global placement had moved every
+unplaced cell on a port's net (the flops on clk, scan_en and the resets) to
+that port, and so into the strip regions beside the side pins, which then
+adopted 77,029 cells. The step now starts only real port buffers, the one
+cell on their port's net, at their ports and leaves other unplaced cells to
+global placement.
+
+========================  ===========  ==========  ==========
+Figure (mode func)        SS           TT          FF
+========================  ===========  ==========  ==========
+setup WNS                 +8.0 ps      169.8 ps    259.0 ps
+setup TNS                 0            0           0
+hold WNS                  34.0 ps      22.1 ps     12.3 ps
+lane_loop setup WNS       146.7 ps     238.8 ps    296.8 ps
+lane_loop sum to sum      377.7 ps     547.5 ps    653.6 ps
+========================  ===========  ==========  ==========
+
+Before setup repair the worst slack at SS was -195.3 ps (P3: -152.6 ps),
+and setup repair met it again with 115,221 cells (P3: 115,123) at 56.0%
+utilization. The lane loops lost 73 ps at SS against P3 (146.7 against
+220.0 ps), because the strip lanes sit up to 110 um from the spine, and
+keep a wide margin. The lane_loop group has 2,881 cells, 2,870 of them LVT
+and 10 RVT, and 39 of all cells are SLVT. Hold is with ideal clocks.

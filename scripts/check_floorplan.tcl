@@ -27,15 +27,15 @@ proc rtl_name {object} {
 
 # Targets of the specification and the plan
 set target_util 0.52
-set target_aspect 4.0
+set target_die {461.16 115.29}
+set max_die_area 53168
 set top_signal_layer M7
 set supply_layers {M8 M9}
 set chain_count 9
 set channel_range {8.0 12.0}
 
 # Flow settings
-check [expr {$::env(CORE_UTIL) == $target_util}] "setting CORE_UTIL is $::env(CORE_UTIL)"
-check [expr {$::env(DIE_ASPECT) == $target_aspect}] "setting DIE_ASPECT is $::env(DIE_ASPECT)"
+check [expr {[list $::env(DIE_WIDTH) $::env(DIE_HEIGHT)] eq $target_die}] "settings DIE_WIDTH and DIE_HEIGHT are $::env(DIE_WIDTH) x $::env(DIE_HEIGHT)"
 check [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal_layer}] "setting MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
 check [expr {$::env(SCAN_CHAINS) == $chain_count}] "setting SCAN_CHAINS is $::env(SCAN_CHAINS)"
 check [expr {$::env(LANES) >= 7 && $::env(LANES) <= 14}] "setting LANES is $::env(LANES)"
@@ -45,8 +45,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
-check [expr {abs($die_w / $die_h - $target_aspect) < 0.01 * $target_aspect}] \
-  [format "die %.2f x %.2f um, long edges north and south" $die_w $die_h]
+lassign $target_die target_w target_h
+check [expr {abs($die_w - $target_w) < 1e-3 && abs($die_h - $target_h) < 1e-3 && $die_w * $die_h <= $max_die_area}] \
+  [format "die %.2f x %.2f um (%.0f um2, at most %d), long edges north and south" $die_w $die_h [expr {$die_w * $die_h}] $max_die_area]
 
 # Utilization at floorplan, from the synthesized area (cells and macros)
 set stat [open $::env(REPORTS)/synth_stat.txt]
