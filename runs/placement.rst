@@ -170,3 +170,29 @@ utilization. The lane loops lost 73 ps at SS against P3 (146.7 against
 220.0 ps), because the strip lanes sit up to 110 um from the spine, and
 keep a wide margin. The lane_loop group has 2,881 cells, 2,870 of them LVT
 and 10 RVT, and 39 of all cells are SLVT. Hold is with ideal clocks.
+
+P4 was taken on through the tree stage and global route with the flow of
+its commit (run G3, without the tree changes C5 and C6), beside R2, which
+has P3's floorplan. ``density.png`` and ``congestion.png`` are G3's, from
+``make maps`` on its ``8_global_route.odb``. Over the 2.7 um bins of the
+placed cells, and the global-route cells of M2 to M7:
+
+=====================================  ============  ============
+Figure                                 R2            G3
+=====================================  ============  ============
+hold buffers of the tree stage         9,719         9,257
+after the tree: SS setup, hold         +20.8, +8.4   +25.8, +11.1
+after the tree: FF hold                -4.1 ps       +5.2 ps
+spine bins (x 130 to 330 um), mean     57.9%         54.6%
+spine bins at 90% or more              59            35
+all bins at 90% or more                147           143
+horizontal cells at 90% or more        16,725        19,654
+vertical cells at 90% or more          5             0
+overflow                               0             0
+after repair: SS setup, SS hold        +21.0, +14.6  +23.0, +10.5
+after repair: FF hold                  +9.7 ps       +9.6 ps
+=====================================  ============  ============
+
+The spine is less dense and the tree stage needs fewer hold buffers, while
+the wires from the strip lanes to the spine add horizontal demand, all
+within capacity. The floorplan stays as P4 for the next whole run.
