@@ -3,105 +3,225 @@ Integration notes
 
 ``rgbd_odometry`` is delivered as a hard macro for the chip top. It abuts the
 depth ISP on its south edge and the pose solver on its north edge, and it sits
-on the register ring between its west and east neighbours.
+on the register ring between its west and east neighbours. The figures below
+come from run R1 (layout at commit 2291d72, see the runs table), the
+development database. The release database will come from run R2, and every
+figure taken from a database is made again by ``make views views-check`` on it.
 
-Views
------
+The block is not signed off (see the README), so these notes describe the
+hand-off of a block whose open sign-off items are listed in
+``signoff/pending``.
 
-``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, the netlist,
-the SPEF of each corner and the constraints of both modes into
-``build/rgbd_odometry/views/``. The files and what a user of each must know
-are listed under Hand-off views below.
+Outline and pins
+----------------
 
-Placement and pins
-------------------
+The outline is a 461.16 x 115.29 um rectangle (53,167 um2) with its origin at
+the south-west corner and its long edges north and south. It is fixed since
+RTL freeze. Every signal pin lies on the outline at a pitch of 0.096 um, on M5
+along the north and south edges and on M4 along the west and east edges. A pin
+shape is 0.024 um wide and reaches 0.084 um into the block (``clk`` 0.192 um).
 
-The block is a 4:1 rectangle with its long edges north and south. Its outline
-is fixed at RTL freeze and stated in the README.
+The table gives where each group of pins lies along its edge, as pin centres
+measured from the south-west corner (x along the north and south edges, y
+along the west and east edges). It was read from R1's abstract and database by
+the view checks (``checks.txt``), which also confirm that the two agree.
 
-===========================================  =================  ===================================
-Ports                                        Edge               Neighbour
-===========================================  =================  ===================================
-``ref_*``, ``tgt_*``, ``clk``, ``rst_n``     south, middle      depth ISP
-``pose_*``, ``sums_*``                       north, middle      pose solver
-``ring_in_*``, ``ring_clk``, ``ring_rst_n``  west               previous ring node
-``ring_out_*``                               east               next ring node
-``scan_in``, ``scan_en``, ``scan_mode``      west               chip scan controller
-``scan_out``                                 east               chip scan controller
-===========================================  =================  ===================================
+===========  =============================================  ====  ===============  ===================
+Edge         Ports                                          Pins  Place (um)       Neighbour
+===========  =============================================  ====  ===============  ===================
+south        ``ref_*``, ``rst_n``                           69    218.65 - 225.18  depth ISP
+south        ``clk``                                        1     230.60           chip clock tree
+south        ``tgt_*``                                      132   232.67 - 245.24  depth ISP
+north        ``pose_*``                                     67    222.20 - 228.54  pose solver
+north        ``sums_*``                                     67    235.84 - 242.17  pose solver
+west         ``ring_clk``, ``ring_in_*``, ``ring_rst_n``    19    88.00 - 89.72    previous ring node
+west         ``scan_en``, ``scan_in``, ``scan_mode``        11    89.82 - 90.78    chip scan controller
+east         ``ring_out_*``                                 17    87.32 - 88.86    next ring node
+east         ``scan_out``                                   9     88.96 - 89.72    chip scan controller
+===========  =============================================  ====  ===============  ===================
 
-Signals use M1 to M7. The supply pins are the M8 and M9 straps, and the chip's
-bumps feed the block on its M9 straps.
+The ring and scan pins sit just above the end macros, whose tops are at
+y = 86.16 um.
 
-Supply bumps
-------------
+Supply straps and bump feed
+---------------------------
 
-The block has no supply pins at the chip's edge. It is fed from the chip's
-flip-chip bumps straight above it, and its sign-off drop check uses exactly
-those bumps. The chip's bump grid must therefore be aligned with the block as
-the plan states (section Bump feed), so that every bump over the block stands
-at one of the block's pad positions and carries the stated rail. Every bump
-over the block is a supply bump. The positions for the delivered outline are
-listed in ``signoff/power_sources.toml``, one comment line a bump. For the
-outline of run P3 the south-west bump is a VDD bump 26.91 um from the west
-edge and 7.645 um from the south edge, and the grid continues at 50 um from it.
+The block's supply pins are its M8 and M9 straps, 1.6 um wide and running the
+whole length or height of the outline. The M9 straps run north and south, one
+rail every 12.5 um: VDD centred at x = 20.66 + 25k um and VSS at x = 8.16 +
+25k um. The M8 straps run east and west, one rail every 5 um: VSS centred at
+y = 6.16 + 10k um and VDD at y = 11.16 + 10k um. The abstract carries
+them as the pins ``VDD`` (11 M8 and 18 M9 straps) and ``VSS`` (11 M8 and 19
+M9 straps), together with the 0.04 um pin shapes that the grid leaves where
+each strap meets the outline (87 shapes for ``VDD`` and 90 for ``VSS`` in all).
+Signals never use M8 or M9.
 
-The specification's 3% limit covers the block's own grid from the pads down.
-The drop in the bumps, the package and any chip wiring above the pads must fit
-in the chip's budget on top of it. At the 66 mW of the design review's
-estimate each of the 15 VDD bumps of the P2 outline carries about 6 mA on
-average.
+The block is fed from the chip's flip-chip bumps straight above it, and the
+plan (section Bump feed) gives the bump grid that its sign-off drop check
+assumes: 16 um pads on a 50 um grid, 27 bumps on this outline, centred at
+(26.91 + 50i, 7.645 + 50j) um for i = 0 to 8 and j = 0 to 2, VDD where i + j
+is even (14 bumps) and VSS where it is odd (13 bumps). So the south-west bump
+is a VDD bump 26.91 um from the west edge and 7.645 um from the south edge.
+Each pad lands on one M9 strap of its own rail, 6.25 um west (VDD) or east
+(VSS) of the pad centre, and feeds it along the pad's 16 um.
+``make power-sources`` runs ``scripts/power_sources.tcl`` on the placed
+database and writes these feed points, every 2 um along each strap under a
+pad, to ``signoff/power_sources.toml``, which the sign-off configuration
+includes. Every bump over the block is a supply bump. If the chip cannot
+place its bumps this way, the bump plan and the feed points must be revised
+together and the block's drop check run again before the block is accepted.
 
-If the chip cannot place its bumps this way, the bump plan and the feed points
-must be revised together and the block's drop check run again before the block
-is accepted.
+At the 66 mW of the design review's estimate, each of the 14 VDD bumps
+carries about 6.7 mA at 0.70 V (estimate, since it rests on the typical-only
+SRAM model and an assumed activity).
+
+The specification's 3% a rail covers the block's own grid, from its pads to
+the cell rails. The drop in the bumps, the package and the chip's wiring
+above the pads adds to it, so the chip's budget must hold both. On run R2 the
+block's own worst drop is **[to be filled from R2's ir check: VDD __ %, VSS
+__ % of the supply]**, which leaves the chip **[3% less that figure]** of
+each rail above the pads if the chip keeps the same 3% for the whole path.
+No figure exists for R1, whose power check stopped before the workload
+simulation.
 
 Timing budgets
 --------------
 
-The budgets count from the mean clock arrival at the block's registers, so the
-chip top must deliver ``clk`` to the block's pin with the latency that the
-timing views state.
+Port delays count from the mean clock arrival at the block's registers
+(``at_mean_arrival``, which refers each delay to the clock pin of the register
+nearest the mean). So the chip top must deliver ``clk`` and ``ring_clk`` to
+the block's pins with the insertion delay given under Clocks and resets, or
+time the block from the timing models, which carry that delay.
 
-=============================  ===========  ============  =================
-Interface                      Input delay  Output delay  Clock
-=============================  ===========  ============  =================
-reference and target streams   350 ps       350 ps        ``clk``
-pose and sums ports            400 ps       400 ps        ``clk``
-register ring                  4 ns         4 ns          ``ring_clk``
-scan                           4 ns         4 ns          shift mode, 10 ns
-=============================  ===========  ============  =================
+=========================  =========================  ==================  ==================  ============
+Interface                  Mode                       Input delay         Output delay        Clock
+=========================  =========================  ==================  ==================  ============
+reference, target streams  func, shift                350 ps max, 0 min   350 ps max, 0 min   ``clk``
+pose and sums ports        func, shift                400 ps max, 0 min   400 ps max, 0 min   ``clk``
+register ring              func, shift                4 ns max, 0 min     4 ns max, 0 min     ``ring_clk``
+scan chains 0 to 7         func (1 ns clock)          400 ps max, 0 min   400 ps max, 0 min   ``clk``
+scan chains 0 to 7         shift (10 ns clock)        4 ns max, 0 min     4 ns max, 0 min     ``clk``
+scan chain 8               func, shift                4 ns max, 0 min     4 ns max, 0 min     ``ring_clk``
+``rst_n``                  func, shift                0, bounded to 1 ns  .                   ``clk``
+``ring_rst_n``             func, shift                4 ns, bounded to    .                   ``ring_clk``
+                                                      10 ns
+=========================  =========================  ==================  ==================  ============
 
-The block's inputs must be driven no weaker than ``BUFx2_ASAP7_75t_L``
+The scan budget is 40% of the period of the chain's clock, so it follows the
+mode. ``scan_en`` and ``scan_mode`` take the budget of chains 0 to 7. The
+reset pins are asynchronous: their paths are bounded to one period of their
+clock (``set_max_delay -ignore_clock_latency``) and have no hold check. The
+block's inputs must be driven no weaker than ``BUFx2_ASAP7_75t_L``
 (``BUFx4_ASAP7_75t_L`` for the clocks) and its outputs see at most 4 fF.
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the block
-synchronizes everything that crosses between them. Both resets are
-asynchronous at the pin and synchronized inside, and each clock must run while
-its reset is held. The minimum reset lengths are four cycles of the domain's
-clock (interface document, section Resets). A core reset clears the active
-settings, so software must commit the settings again after one.
+synchronizes everything that crosses between them. The table gives the
+insertion delay of each clock from its pin to the register clock pins on R1,
+as sign-off measured it on the extracted layout (mean over the registers), the
+range of rising edges that the timing models carry in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the latest
+register on a port path against the clock's mean, which sign-off holds to 5%
+of the period on ASAP7. The model range equals the earliest and latest
+arrival at the register and macro clock pins in flat timing (see Model
+against flat timing).
+
+============  ======  ==============  =================  =====================
+Clock         Corner  Mean insertion  Model range        Latest port register
+============  ======  ==============  =================  =====================
+``clk``       SS      443.7 ps        363.1 - 530.3 ps   +49.8 ps (at most 50)
+``clk``       TT      333.0 ps        276.2 - 397.0 ps   +34.1 ps
+``clk``       FF      270.0 ps        227.4 - 321.3 ps   +25.4 ps
+``ring_clk``  SS      318.1 ps        277.9 - 501.9 ps   +188.0 ps (at most 500)
+``ring_clk``  TT      241.7 ps        212.2 - 382.3 ps   +142.6 ps
+``ring_clk``  FF      198.1 ps        175.1 - 314.2 ps   +116.6 ps
+============  ======  ==============  =================  =====================
+
+The latest ``clk`` port register is ``g_lane[9].u_lane.active.product_sum[26]``
+at all three corners, with 0.2 ps left at SS, and the latest ``ring_clk`` port
+register is ``u_ring.header_hops[4]``, whose input stage stands at the west
+edge while the ring's tree is rooted in the middle of the block. The eight
+macro clock pins lie between 390.8 and 465.1 ps at SS on the same tree (estimate, because the
+load of a macro clock pin comes from the typical-only SRAM model).
+
+Both resets are asynchronous at the pin and synchronized inside, and each
+clock must run while its reset is held. The interface document (section
+Resets) gives what each reset clears:
+
+==============  ===========================  ============================================
+Reset           Minimum low time             In time
+==============  ===========================  ============================================
+``rst_n``       4 cycles of ``clk``          4 ns at 1 GHz, 40 ns in shift mode
+``ring_rst_n``  4 cycles of ``ring_clk``     40 ns at 100 MHz
+==============  ===========================  ============================================
+
+The four cycles cover the two synchronizer stages and the register behind
+them. A domain accepts transfers from the third rising edge of its clock after
+its reset pin rises. A core reset clears the active settings, so software must
+commit the settings again after one. The ring has no framing of its own, so
+the whole ring should share ``ring_rst_n``.
+
+Pose solver turnaround
+----------------------
+
+After each sums frame that is not the last of an alignment, the engine waits
+for the next pose. The frame budget bounds how long the solver may take. A
+worst-case alignment runs eight iterations at each of the four levels, 32 in
+all, and each iteration makes two passes over the reference level. The four
+levels hold 76,800 + 19,200 + 4,800 + 1,200 = 102,000 pixels, so an alignment
+takes 102,000 x 16 = 1,632,000 pixel slots. At the specification's limit of
+6.3 cycles a pixel and 1 ns a cycle that is 10.28 ms of the 16.7 ms frame,
+which leaves 6.42 ms. Spread over the 32 iterations, the solver may take at
+most about 200 us from the last beat of a sums frame to the last beat of the
+next pose. We count 32 turnarounds rather than the 31 waits between frames, so
+the bound also covers the first pose and the transfers themselves (32 sums
+beats and 6 pose beats, under 40 ns an iteration).
+
+At R1's measured 6.07 cycles a pixel (sign-off's bench figure) an alignment
+takes 9.90 ms, and the bound would be about 212 us. The integration should
+hold to 200 us, because the limit, not the measurement, is what the design is
+held to.
 
 Scan
 ----
 
-In shift mode both clocks run at 10 ns and ``scan_en`` is high. Chains 0 to 7
-are clocked by ``clk`` and chain 8 by ``ring_clk``. ``scan_out`` bit i ends
-chain i. The chip's scan controller holds ``scan_en`` and ``scan_mode`` low in
-functional mode. The chains are built from ``SDFHx*`` cells, whose only output
-is inverted, so the polarity of each chain is stated with the final netlist.
+In shift mode both clocks run at 10 ns, ``scan_en`` is high and ``scan_mode``
+is high. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``, and
+no chain mixes clocks. ``scan_out`` bit i ends chain i. The chip's scan
+controller holds ``scan_en`` and ``scan_mode`` low in functional mode. The
+chains are built from ``SDFHx*`` flip-flops, whose only output is inverted, so
+a chain of odd length inverts the pattern. R1's chains, from its scan report
+and the project's shift simulation of the final netlist (``make
+scan-shift``):
+
+=======  ============  =====  ==============
+Chain    Clock         Flops  Polarity
+=======  ============  =====  ==============
+0 to 2   ``clk``       1,871  inverted
+3        ``clk``       1,872  not inverted
+4 to 6   ``clk``       1,871  inverted
+7        ``clk``       1,872  not inverted
+8        ``ring_clk``  808    not inverted
+=======  ============  =====  ==============
+
+A full load takes 1,872 shifts, 18.7 us at 10 ns. The chain lengths and
+polarities change with every layout, so R2's scan report replaces this table.
 
 Hand-off views
 --------------
 
-``make views`` writes the views for the chip top from the routed database
-(``final.odb``) and its GDS into ``build/rgbd_odometry/views/``. Every view
-that carries timing is written for the functional mode. The models and the
-parasitics come from layout extracted with the platform's rules and from
-propagated clocks.
+``make views`` writes the views for the chip top from a routed database and
+its GDS into ``build/rgbd_odometry/views/``. ``VIEW_FROM`` names the folder
+that holds the database (``final.odb``, ``final.gds``, ``final.sdc``), by
+default the build's own, and that folder is only read. For R1:
+
+    make views-check VIEW_FROM=<R1 build folder>/rgbd_odometry THREADS=2
+
+Every view that carries timing is written for the functional mode. The models
+and the parasitics come from the layout extracted with the platform's rules,
+with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +239,10 @@ propagated clocks.
    * - ``rgbd_odometry.lef``
      - abstract
      - ``write_abstract_lef -bloat_occupied_layers``
-     - Signal pins are on M4 and M5 at the edges given above. ``VDD`` and
-       ``VSS`` are the M8 and M9 straps across the whole block. M1 to M9 and
-       the Vt layers are blocked over the whole outline, so the top routes
-       nothing over the block and feeds it only from the bumps on its M9
-       straps.
+     - Signal pins on M4 and M5 at the edges given above. ``VDD`` and ``VSS``
+       are the M8 and M9 straps. M1 to M9 and the Vt layers are blocked over
+       the whole outline, so the top routes nothing over the block and feeds
+       it only from the bumps on its M9 straps.
    * - ``rgbd_odometry.v``
      - netlist
      - ``write_verilog`` without fill, decap and tap cells
@@ -133,7 +252,7 @@ propagated clocks.
      - SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C, functional mode
      - ``write_timing_model``, one OpenROAD session a corner with only that
        corner loaded, from the functional constraints without
-       ``set_driving_cell``
+       ``set_driving_cell`` and ``set_load``
      - See the notes on the models below.
    * - ``rgbd_odometry_ss.spef``, ``_ff.spef``, ``_tt.spef``
      - the corner of the model of the same name
@@ -149,12 +268,13 @@ propagated clocks.
        (``-reference_pin``), so they hold for this netlist only. They keep
        the drivers and loads of the port budgets.
 
-Synthesis splits the ports into bits, so the flow's database and its
-``final.v`` and ``final.def`` name each bit as a port of its own
-(``pose_data\[0\]``). A view with such names links to no netlist that
-connects the buses of the RTL, so ``make views`` first renames every such
-port and its net to a bus bit (``pose_data[0]``) in a copy of the database.
-The GDS pin labels already read as bus bits.
+R1's database names each bit of a bus port as a port of its own
+(``pose_data\[0\]``), because its synthesis still split the ports. A view
+with such names links to no netlist that connects the buses of the RTL, so
+``make views`` first renames every such port and its net to a bus bit
+(``pose_data[0]``) in a copy of the database. The flow keeps the bus ports
+since commit 3a50e6c, so on R2 the rename finds nothing to do. The GDS pin
+labels already read as bus bits.
 
 The timing models need some care at the top:
 
@@ -163,31 +283,204 @@ The timing models need some care at the top:
   clock-to-output delays, which hides hold misses at the top.
 - The constraints for the models leave out ``set_driving_cell``, because
   ``write_timing_model`` counts the clock port's driver (about 25 ps) into
-  every arc. The top times the block's pins with its own drivers.
+  every arc, and ``set_load``, because the writer sets the load aside only
+  after the parasitics were reduced with it (see Model against flat timing).
+  The top times the block's pins with its own drivers and loads.
 - ``write_timing_model`` sets port delays, loads and derates aside. The
   models therefore carry no on-chip variation and no clock uncertainty, and
-  the top must apply its own.
+  the top must apply its own. The OCV column below shows what the 5% derates
+  add in flat timing.
 - Setup and hold at an input are given at the pin, so they include the
   block's clock tree. The ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs of ``clk`` and ``ring_clk`` give the range of
   that tree's delay, to which the top balances its own tree.
 - Each output has one clock-to-output delay a corner, from its longest path.
-  A hold check at the top against the FF model is therefore optimistic by
-  the spread between the shortest and the longest path to that output, and
-  needs a margin or flat timing. On the routed layout of the frozen RTL,
-  the FF model gives ``sums_valid`` 587 ps at 4 fF, while its shortest path
-  at FF takes 321 ps with the early derate.
+  A hold check at the top against the model is therefore optimistic by the
+  spread between the shortest and the longest path to that output, and
+  needs a margin or flat timing. On R1 at SS the model's clock-to-output
+  exceeds the shortest derated path to the same output by up to 420 ps on
+  the streams, 362 ps on the solver ports and 574 ps on the ring outputs.
+- The clock-to-output tables are indexed by the total load on the pin, and
+  the model gives each output pin the capacitance of the block's own wire
+  from its driver to the pin, up to 17.2 fF on ``sums_data`` and 31.1 fF on ``scan_out`` at SS. A timer at the top must
+  count that pin capacitance into the net's load, as OpenSTA does for the
+  pins of a Liberty cell, or it reads the tables too fast by the delay of
+  that wire's capacitance (about 45 ps at SS for 17 fF).
 - ``scan_en`` and ``scan_mode`` have no arcs, since the functional mode holds
   them by case analysis. The shift mode is timed flat, from the netlist, the
   SPEF and ``rgbd_odometry_shift.sdc``.
 - ``VDD`` and ``VSS`` appear as input pins without arcs, and stay unconnected
   in a netlist of the top.
 
-``make views`` ends by checking the views against the database and writes
-``checks.txt`` beside them. It compares the ports of every view with the
-database's (392 bits), looks for both supply pins on M8 and M9 and the
-blockage of M1 to M7 in the LEF, and compares ``rgbd_odometry.sdc`` with
-``final.sdc``. It reads the setup and hold of ``ref_tvalid`` and
-``ring_in_valid`` and the clock-to-output delay of ``sums_valid`` and
-``ring_out_valid`` at 4 fF from each model, and fails when the FF model is
-not faster than the SS model.
+View checks
+~~~~~~~~~~~
+
+``make views`` ends with ``flow/views_check.tcl``, which checks every view
+against the database and writes ``checks.txt`` beside them:
+
+- The port bits, with their directions, of the netlist, the abstract, the
+  SPEF of each corner and each model are the database's (392 bits).
+- The GDS is the routed layout's, byte for byte.
+- The abstract has the die's size and origin. Each signal pin has exactly the
+  shapes of the database's pin (layer and rectangle, in database units), and
+  no pin is missing or added. The ``VDD`` and ``VSS`` pins have exactly the
+  M8 and M9 straps of their nets and the pin shapes that the grid leaves on
+  the outline. Every routing layer is blocked over the whole outline, and
+  every signal pin touches the outline. The summary of pins by edge in the
+  table above comes from this part.
+- The functional constraints equal ``final.sdc`` but for the escaped port
+  names.
+- Each model has both clock pins, and sample arcs of each clock (setup and
+  hold of ``ref_tvalid`` and ``ring_in_valid``, clock-to-output of
+  ``sums_valid`` and ``ring_out_valid`` at 4 fF, and the clock tree arcs) are
+  read. The FF model must be faster than the SS model by at least half the
+  speed-up of its own clock tree.
+
+Before this release the checks compared the abstract's pins by name and
+layer only and looked for supply shapes on M8 and M9 and an obstruction on M1
+to M7. The rectangles of the pins, the straps and the outline, and the full
+blockage, are new.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` compares every arc of each model with flat timing of the
+hand-off netlist and its SPEF at the same corner. ``flow/views_flat.tcl``
+times the netlist in one OpenROAD session a corner, from the same
+constraints as the model with the 4 fF load of the port budgets on every
+output, and ``flow/views_timing.tcl`` then compares the figures with the
+Liberty files and writes ``model_check.txt``.
+
+The flat figures are taken as the model writer defines its arcs, without
+derates and without uncertainty. For every input edge, each register check
+that it reaches gives the data delay, less the capture clock's latency, plus
+the register's setup time (setup), or the capture latency, less the data
+delay, plus the hold time (hold). The worst over the registers is the pin's
+figure. An output's figure is the latest arrival of each edge after its
+launching clock edge, and the clock tree's figures are the earliest and
+latest arrival at the register and macro clock pins. The check fails on any
+arc without a flat path, any flat path without an arc, and any difference
+above the allowance.
+
+The allowance is derived from what a model cannot carry. An input arc and a
+clock tree arc are single values from the same timing as flat, written to
+0.00001 ps, so anything above rounding is an error, and we allow 1 ps. An
+output arc is read at the budget's 4 fF plus the pin's own capacitance, as
+the top's timer reads it. Its table adds the driver's Liberty delay for the
+4 fF as if the load sat on the driver, while flat timing puts the 4 fF at the
+far end of the block's wire to the pin, where the wire's resistance both
+adds delay and hides part of the load from the driver. The difference
+therefore stays within the delay that the table adds for the 4 fF (its slope
+times 4 fF), which is allowed on top of the 1 ps. The largest such allowance
+is given with each group in the table. A shifted arc of 50 ps, as in the
+fault below, exceeds every allowance.
+
+Beside the comparison, the table gives what the top must add to the models.
+OCV is the largest amount by which the 5% derates move a figure in flat
+timing (setup and hold from each input's slack, clock-to-output from the
+latest arrival). The output spread is the model's clock-to-output less the
+shortest path to the same output with the early derate, which is how
+optimistic a hold check against the model can be.
+
+R1's result, from ``flow/views_timing.tcl`` on the views written at this
+commit from R1's database, at SS and FF (the TT flat run did not run, see
+below). Each cell is the worst difference, model less flat, in ps, with its
+port. Setup, hold and the clock tree agree to 0.0 ps at both corners.
+
+========  ======  =====  =======================  =====================  =====  ==================
+Group     Corner  Arcs   Clock to output          Allowed                OCV    Output spread
+========  ======  =====  =======================  =====================  =====  ==================
+streams   SS      604    -0.5 (``ref_tready``)    11.5                   +50.0  +420.3
+solver    SS      402    -2.1 (``sums_data[36]``) 12.4                   +45.0  +362.4
+ring      SS      102    -1.3 (``ring_out_data``) 11.8                   +55.6  +573.6
+resets    SS      2      .                        .                      .      .
+scan      SS      54     -12.2 (``scan_out[1]``)  3.1                    +37.1  +56.6
+streams   FF      604    -0.5 (``ref_tready``)    5.9                    +29.9  +248.5
+solver    FF      402    -3.1 (``sums_data[32]``) 6.2                    +29.1  +259.5
+ring      FF      102    -1.2 (``ring_out_data``) 6.0                    +32.4  +331.0
+resets    FF      2      .                        .                      .      .
+scan      FF      54     -12.5 (``scan_out[1]``)  2.0                    +22.7  +26.4
+========  ======  =====  =======================  =====================  =====  ==================
+
+The check fails on R1: all 18 ``scan_out`` arcs at each corner are faster in
+the model than in flat timing, by 5.8 to 12.2 ps at SS and up to 12.5 ps at
+FF, against allowances of 2 to 3 ps. These pins are driven over the longest
+wires of the block (17 to 31 fF from the chain's last flip-flop to the east
+edge), and the flat timer delays the 4 fF at the far end of that wire by the
+wire's resistance, which the model's table cannot carry and which our
+allowance leaves out. This is a weakness of the derived allowance as much as
+of the model. It stays a listed miss: a top that times ``scan_out`` in the
+functional mode from the models must add 13 ps, and the shift mode is timed
+flat anyway. The functional outputs agree within 3.1 ps.
+
+The first views of R1 were written from constraints that kept
+``set_load``. Their clock-to-output tables then carried the 4 fF twice, because
+the writer sets the load aside only after the parasitics were reduced with
+it. Read at 4 fF plus the pin's capacitance, they were 8 to 13 ps slower than
+flat timing at SS on every functional output group (``ref_tready`` +11.0,
+``sums_data[55]`` +12.8, ``ring_out_valid`` +11.7), and matched flat timing
+exactly when read at the pin's capacitance alone. The model constraints now
+leave out ``set_load`` as well, and the table above is from the models written
+that way.
+
+=============================  ==================  ==================
+Clock to output at SS          Before (with load)  After (without)
+=============================  ==================  ==================
+streams, worst                 +11.0 ps            -0.5 ps
+solver, worst                  +12.8 ps            -2.1 ps
+ring, worst                    +11.7 ps            -1.3 ps
+=============================  ==================  ==================
+
+Run times on R1 at two threads: the model sessions took 356 s (SS) and 387 s
+(FF) with 2.4 GB at most, the flat sessions 577 s (SS) and 665 s (FF) with
+2.2 GB, the view checks about 35 s with 1 GB, and the comparison under a
+second in ``tclsh``.
+
+A deliberate fault shows that the check rejects a bad model:
+``make views-check-fault`` links the views into ``build/rgbd_odometry/views_fault``,
+shifts both tables of the setup arc of ``pose_valid`` in the SS model by
++50 ps and moves the abstract's pin ``sums_data[5]`` by one track (0.192 um),
+with ``scripts/views_fault.py``. The model check must fail and name
+``pose_valid``, and the view checks must fail and name ``sums_data[5]``.
+On R1 the model check already fails on the ``scan_out`` arcs, so the fault
+run was judged by its naming: with the shifted model it reported 38 failing
+arcs in place of 36, the two new ones being ``pose_valid`` rise (model
+48.3 ps, flat -1.7 ps) and fall (32.4 against -17.6 ps) at SS.
+
+What was checked and what was not
+---------------------------------
+
+On R1's database, with the views written at this commit, we ran every step
+of ``make views`` and the flat timing and comparison of ``make views-check`` at
+SS and FF. The TT model in the build was not written again: its content
+stamp hashed only ``func.sdc`` and not the files it sources, so the change to
+the model constraints did not reach it, and it still carries the 4 fF twice.
+The stamp now hashes every constraint file, but the TT model and its flat run
+have not been made again, so ``make views-check`` as a whole was not run to
+its end and no TT figure is given. The fault of ``make views-check-fault`` was run by hand with the
+target's own commands at SS and FF, because the target waits for a passing
+model check. The other figures are R1's sign-off and own-check figures as
+recorded in the runs, and were read, not run again.
+
+- DRC ran on 113 of the die's 564 windows, the sample that the sign-off
+  command draws by default, with 0 violations. The other windows were not
+  checked.
+- The eight macros are black boxes. The GDS holds empty cells for them, so
+  DRC and LVS saw only their LEF pins, and their timing at every corner comes
+  from the typical-only ``fakeram_256x128`` Liberty with a 10% derate. Any
+  figure that includes a path through a macro, the macro clock pins' delay or
+  the macros' power is therefore an estimate. No port arc of the models
+  starts or ends at a macro (the model check lists any that does).
+- ASAP7 has one set of extraction rules, so the SS, TT and FF parasitics are
+  one extraction (155.69 pF of wire at each corner in sign-off). The corners
+  differ in their cells only. The views' SPEF equals sign-off's extraction of
+  R1 at every corner but for the date line and the escaping of bus brackets
+  (the files were compared after removing both).
+- The abstract was checked against the database, not tried at a chip top:
+  no top-level placement, route or pin access ran with it.
+- The models were checked against flat timing of the same netlist and SPEF
+  in the functional mode only. No model exists for the shift mode, and the
+  check does not judge the top's own drivers, loads, derates or
+  uncertainty.
+- The static drop and the block's share of the chip's budget wait for R2,
+  since R1's power check stopped before the workload simulation.

@@ -85,13 +85,14 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make cts`, `make route` | clock tree with setup and hold repair, then global and detailed route |
 | `make eco` | repair on the routed layout's own extraction, with the touched nets routed again |
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
-| `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF |
+| `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF, checked against the database (`VIEW_FROM=` another run's folder) |
+| `make views-check` | every arc of the timing models against flat timing of the netlist and its SPEF, by interface and corner |
 | `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks |
 | `make scan-shift`, `make xcheck` | shift through every scan chain of the final netlist; four-state Icarus run after reset |
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin; density and congestion maps |
 | `make power-sources` | the bump feed points that sign-off's drop check uses |
 | `make ci-flow` | synthesis through global placement, then the floorplan check |
-| `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault` | show that each check rejects a broken input |
+| `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault`, `make views-check-fault` | show that each check rejects a broken input |
 
 `build/` holds every checkpoint and report, and a stage is redone when the
 content of its inputs changes. `python3 tests/gen_cases.py` regenerates the
@@ -121,6 +122,10 @@ committed test cases.
   registers lie about 190 ps after ring_clk's mean, within the 500 ps that
   10 ns allows but the cause of slow hold repair. The tree stage adds about
   11,000 hold buffers.
+- Hand-off views: the model check (`make views-check`) fails on R1 on the 18
+  `scan_out` arcs at SS and FF, where the models are up to 12.5 ps faster
+  than flat timing over the block's long wires to those pins. The other
+  arcs agree within 3.1 ps (`doc/integration.rst`, Hand-off views).
 - Detailed routing needs about 46 GB and 2.3 hours at 10 threads; a 32 GB
   swap file was added to the 47 GB machine for it.
 - The six bench runs take 49 to 66 s, above the 40 s of `design.json`.
