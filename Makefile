@@ -54,7 +54,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@grep -E "Number of cells|Chip area for (top )?module '?.?$(DESIGN)" $(REPORTS)/synth_stat.txt | tail -n 2
 
 # 2. Floorplan
-FLOORPLAN_VARS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_CHANNEL MACRO_HALO LOCAL_DENSITY_MAX STRIP_LANES TAP_DISTANCE \
+FLOORPLAN_VARS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_CHANNEL MACRO_HALO LOCAL_DENSITY_MAX STRIP_LANES STRIP_EDGE_ROOM TAP_DISTANCE \
   LANE_MODULE MACRO_BANK MACRO_HALF SYNC_MODULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_PITCH SIDE_PIN_PITCH REGION_TYPE
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.hier flow/common.tcl flow/floorplan.tcl $(SDC_FUNC),$(FLOORPLAN_VARS)))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -138,7 +138,7 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 # 11. Timing ECO on the routed layout's extraction
 ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
+$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call start_log,10_eco)
 	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)

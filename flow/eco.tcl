@@ -18,12 +18,16 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 # Parasitics
 # The kit has one set of extraction rules, so both corners read the same
-# SPEF and differ by their Liberty only.
-define_process_corner -ext_model_index 0 X
+# SPEF and differ by their Liberty only. Extraction runs in a session of
+# its own (flow/extract.tcl) on the checkpoint as written, because it drops
+# the router's patches from the database in memory.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/$name.spef
+  global build extract_script
+  set ::env(EXTRACT_DB) $build/$name.odb
+  set ::env(EXTRACT_SPEF) $build/$name.spef
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+    $extract_script >@ stdout 2>@ stderr
   foreach corner {ss ff} {
     read_spef -corner $corner $build/$name.spef
   }
@@ -43,6 +47,8 @@ proc cell_states {} {
   return $states
 }
 
+# A layout that needs no round goes on unchanged.
+file copy -force $build/9_detail_route.odb $build/10_eco.odb
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [worst_slacks] setup hold
   if {$setup >= 0 && $hold >= 0 && [electrical_misses] == 0} break
@@ -107,9 +113,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     fail "some nets are not routed after ECO round $round"
   }
 
+  write_checkpoint 10_eco
   extract 10_eco
   report_corners "after ECO round $round"
   puts "after ECO round $round: [electrical_misses] slew and capacitance misses"
 }
-
-write_checkpoint 10_eco

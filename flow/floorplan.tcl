@@ -272,8 +272,14 @@ foreach {side lanes_here x0 x1} [list west $west_band $west_x0 $spine_x0 east $e
 
 # Strip lanes share the rows above their macro group, from the first row
 # clear of the macro halo, and the last lane of a side sits next to its band.
+# STRIP_EDGE_ROOM at the die edge stays free for the ring's input and output
+# stages beside the side pins, which the ring_clk entry branch of the tree
+# stage looks for within CTS_ENTRY_REACH of the pin.
 set lane_strip_y0 [expr {$core_y0 + ceil(($macro_top + $halo - $core_y0) / $row_height - 1e-6) * $row_height}]
-foreach {side lanes_here x0 x1} [list west $west_strip $core_x0 $west_x0 east [lreverse $east_strip] $east_x1 $core_x1] {
+set edge_room $::env(STRIP_EDGE_ROOM)
+set strip_west_x0 [snap [expr {$core_x0 + $edge_room}] $core_x0 $site_width]
+set strip_east_x1 [snap_down [expr {$core_x1 - $edge_room}] $core_x0 $site_width]
+foreach {side lanes_here x0 x1} [list west $west_strip $strip_west_x0 $west_x0 east [lreverse $east_strip] $east_x1 $strip_east_x1] {
   if {![llength $lanes_here]} continue
   set x $x0
   set side_area [area_of $lanes_here]

@@ -57,6 +57,7 @@ export MACRO_CHANNEL := 10.0
 export MACRO_HALO    := 1.08
 export LOCAL_DENSITY_MAX := 0.60
 export STRIP_LANES   := 2
+export STRIP_EDGE_ROOM := 15
 export TAP_DISTANCE  := 25
 export LANE_MODULE   := normal_lane
 export LANE_SUMS     := *.sum\\[* *.sums\\[*
