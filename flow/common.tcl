@@ -121,7 +121,6 @@ proc settle_loose_cells {} {
 
   set moved 0
   set adopted 0
-  set port_loads [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set width [[$inst getMaster] getWidth]
@@ -129,23 +128,16 @@ proc settle_loose_cells {} {
     if {[$inst isPlaced]} {
       lassign [$inst getLocation] x y
     } else {
-      # An unplaced port buffer starts at its port. It is the only cell on
-      # its port's net, unlike the flops on clk, scan_en and the resets.
-      # Other unplaced cells are left to global placement.
-      set located 0
+      # an unplaced port buffer starts at its port
+      set x [$core xMin]
+      set y [$core yMin]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
-        if {![dict exists $port_loads $net]} {
-          dict set port_loads $net [$net getITermCount]
-        }
-        if {[dict get $port_loads $net] == 1} {
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
           lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-          set located 1
           break
         }
       }
-      if {!$located} continue
     }
     set x0 $x
     set y0 $y

@@ -56,7 +56,11 @@ export CORE_MARGIN   := 2.16
 export MACRO_CHANNEL := 10.0
 export MACRO_HALO    := 1.08
 export LOCAL_DENSITY_MAX := 0.60
-export STRIP_LANES   := 2
+# Lanes placed in the strips above the macro groups (runs P4 and G3). At 0
+# until the ring's input stage is held at its pins: with strip lanes, global
+# placement drew it to the ring's body and the tree stage's ring entry branch
+# found no sink near the ring_clk pin.
+export STRIP_LANES   := 0
 export STRIP_EDGE_ROOM := 15
 export TAP_DISTANCE  := 25
 export LANE_MODULE   := normal_lane
