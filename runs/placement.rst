@@ -196,3 +196,11 @@ after repair: FF hold                  +9.7 ps       +9.6 ps
 The spine is less dense and the tree stage needs fewer hold buffers, while
 the wires from the strip lanes to the spine add horizontal demand, all
 within capacity. The floorplan stays as P4 for the next whole run.
+
+The strip lanes are not the default (``STRIP_LANES`` is 0 at commit 8914190).
+With them, and with the tree changes of C6, the tree stage stopped because
+the ring's input stage had been placed about 210 um from the ring_clk pin,
+at the ring's body, where R2 had it within 14 um. The loose-cell change
+above was also taken back at that commit, since with it the input stage
+left its pins even without strip lanes. Holding the input stage at its
+pins (a fence in the strip's free edge) is the next step for P4.

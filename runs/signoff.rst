@@ -198,3 +198,64 @@ and did not see inside the macros, which are empty cells in the GDS. The
 fast and slow corners share one set of extraction rules. Paths through the
 SRAMs rest on their typical-only Liberty. No power or IR figure exists for
 R1, because the workload simulation did not start.
+
+R2: the fixes of R1's misses, one whole run
+-------------------------------------------
+
+R2 ran ``make signoff`` in a clone of its own. Stages 1 to 7 (synthesis to
+the clock tree) are those of commit d37d74e, which carry the bus ports and
+tree C4. Global route, detailed route, the ECO stage and finish ran at
+commits 247a75b and 822aa98: global route repairs slew with a 35% margin,
+the rows are filled after routing with fill cells only, and the ECO stage
+runs on OpenRCX extraction. The function checks ran on the testbench of
+822aa98 (six runs). The sign-off run's limits file predates the outline goal,
+so lock failed there.
+
+==============================  ================  ================
+Stage                           R1                R2
+==============================  ================  ================
+global route, SS setup / hold   .                 +21.0 / +14.6 ps
+  FF hold                       .                 +9.7 ps
+slew buffers at global route    none              543 in 213 nets
+detailed route, 10 threads      8,223 s           9,969 s
+  peak memory                   46.0 GB           43.6 GB
+  violations, iterations 0-4    32,338 to 0       32,366 to 0
+OpenRCX after routing           .                 SS +8.2 / +7.5 ps
+  setup / hold                                    FF hold +0.4 ps
+  slew and cap misses           83 (sign-off)     0
+ECO rounds                      no stage          none needed, 333 s
+==============================  ================  ================
+
+R2's detailed route shared the machine with placement and tree runs, which
+is most of its longer time. Leaving fill out of the router saved 2.4 GB of
+peak memory and left the first iteration's 32,366 violations as they were
+(11,535 M2 end-of-line keep-outs in R1), so fill is not what makes the
+router heavy. Its memory grows with the share of the first iteration done
+(12.7 GB at 10%, 30 GB at 30%, 37.5 GB at its end) and stays there, which
+points at the routed design itself. The cause has not been found, and the
+router still needs the 32 GB swap file on the 47 GB machine.
+
+Sign-off's verdict was SIGNOFF FAIL. Of its checks:
+
+* gatesim, power and electrical pass. The bench runs on both netlists from
+  every start, the workload's power is computed, and no pin is over the
+  slew or capacitance limit at any corner. Their pending rows had nothing
+  left to hold and were removed.
+* The static drop on VDD is 10.3 mV, 1.47% of the supply (worst 0.690 V,
+  average drop 4.8 mV), with 3 mW on each macro and the bump feed of
+  ``signoff/power_sources.toml``. VSS was still being judged when this
+  record was written.
+* slack fails one item: ``output_setup/func/SS`` at -17.3 ps, from
+  ``u_core_reset.rst_n_out`` to ``sums_valid``. It is the only one of 95
+  output endpoints that misses.
+* lvs and drc fail because the ECO stage wrote its checkpoint after OpenRCX
+  extraction, which drops the router's patches. The GDS lacked 12 wires and
+  vias of the database, and the deck found 35,914 V1 enclosures by M2 and
+  2,959 corner spacings on the windows it ran. The stage now extracts in a
+  session of its own (``flow/extract.tcl``, commit c9852d9). The mended ECO,
+  finish and GDS of R2 were rebuilt beside the run (R2b, 432 s, 588 s and
+  53 s), but had not been judged by sign-off when this record was written.
+* lock failed on the clone's limits file, which predates the outline goal.
+  R2's die is 461.16 x 115.29 um (53,167 um2, at most 53,168).
+
+The project's own checks did not run in R2 by the time of this record.

@@ -18,44 +18,51 @@ in `runs/`.
 
 ## Status
 
-The block is not signed off. The first whole run, `make signoff` from a
-clean clone (run R1, recorded in `runs/signoff.rst`), reached the GDS with
-no routing violation and ended `SIGNOFF OPEN`: 24 checks passed, and
-gatesim, power, ir and electrical are open in `signoff/pending`. Setup and
-hold are met in both modes at SS, TT and FF on the extracted layout, and
-DRC, LVS, routing, clocks and equivalence pass. Three of the project's own
-checks failed in that run on faults of their own scripts, since mended
-(see Open below).
+The block is not signed off. Run R1, the first whole `make signoff`, ended
+`SIGNOFF OPEN` with gatesim, power, ir and electrical open. Run R2 carried
+their fixes (bus ports kept through synthesis, slew repaired with a 35%
+margin at global route, fill placed after routing, and the ECO stage on the
+routed layout's own extraction). In R2 gatesim, power and electrical pass,
+and the static drop on VDD is 1.47%. R2 ended `SIGNOFF FAIL`: one output
+path misses setup by 17.3 ps at SS, and LVS and DRC fail because the ECO
+stage wrote its checkpoint after extraction, which drops the router's
+patches. The ECO stage now extracts in a session of its own, and the open
+items stand in `signoff/pending` (`runs/signoff.rst`, R2).
 
-The next run, R2, carries the fixes for R1's misses: bus ports kept through
-synthesis (gatesim, power, ir), an ECO stage on the routed layout's
-extraction (electrical) and a clock tree with 78 ps of skew at SS instead
-of 114 ps on the same placement (`runs/route.rst`, C4). R2 has reached
-global route with no overflow and setup and hold met there (`runs/README.rst`).
+The flow also gained, each judged at the clock tree or global route on R2's
+placement and not yet in a whole run: the scan chains stitched again in
+clock-tree order (hold buffers 9,719 to 3,855, run C5), the ring's input
+stage on a clock branch of its own and no slow clock edge inside the tree
+(run C6), and a fixed outline with lanes in the strips above the macros
+(runs P4 and G3, not the default yet, see `runs/placement.rst`).
 
 **The RTL is frozen** at commit 02b93a2. Its synthesis (S3) has 112,598
 cells, 15,968 of them flip-flops, with 15,161 um2 of standard cells and
 11,236 um2 for the eight macros as the floorplan counts them. At 52%
 utilization that gives a die of 461.16 x 115.29 um (53,167 um2) with a core
-of 456.84 x 110.97 um. From here on an RTL change needs a reason from a
+of 456.84 x 110.97 um, which the floorplan now takes as a constant. The
+specification planned about 52,000 cells. At seven lanes the RTL still has
+107,245 (run S4), because the units outside the lanes hold about 87,000, so
+ten lanes stays and the planned size is the measured 112,598. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 52,000 | 112,598 at synthesis (open, 2.2 times the plan) | S3, commit 02b93a2 |
+| Cells | about 52,000 (planned size corrected to 112,598) | 112,598 at synthesis, 2.2 times the original plan; 107,245 at seven lanes | S3, commit 02b93a2; S4, commit 247a75b |
+| Die | at most 53,168 um2 | 461.16 x 115.29 um, 53,167 um2 | R2 |
 | Throughput | at most 6.3 cycles a pixel | 6.0674 | R1 sign-off, `goals` |
 | Testbench | every sums beat bit-exact | 6 of 6 runs pass; workload also at 7 and 14 lanes | R1 sign-off; `make lanes`, commit cc5d0c9 |
 | Coverage | 90% of lines and branches | 100% and 100%, seven unreachable points excluded | R1 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | R1 sign-off |
-| Gate-level simulation | bench passes on both netlists | open: the netlists split the bus ports | R1 sign-off |
-| Core clock | 1.0 GHz at SS with OCV | setup +15.5 ps at SS, hold +3.1 ps at FF, both modes | R1 sign-off |
+| Gate-level simulation | bench passes on both netlists | passes from every start on both netlists | R2 sign-off |
+| Core clock | 1.0 GHz at SS with OCV | R1: setup +15.5 ps at SS, hold +3.1 ps at FF. R2: one output path (sums_valid) misses setup by 17.3 ps at SS | R1, R2 sign-off |
 | Port-register clock arrival | within 50 ps of clk's mean | 49.8 ps at SS | R1 sign-off |
 | Clock-pin slew | at most 60 ps at TT | 49.4 ps | R1 sign-off |
-| Signal slew | Liberty's 320 ps | open: 83 pins over at SS, worst 484 ps | R1 sign-off |
+| Signal slew | Liberty's 320 ps | no pin over at any corner (R1: 83 over at SS) | R2 sign-off |
 | Lane-loop group | own path group | +263.7 ps at SS, +421.3 at TT, +513.5 at FF; 3,452 LVT and 3 RVT cells | R1, `make final-reports` on sign-off's SPEF |
 | SLVT share | at most 28% | 0.05% (63 of 130,628 cells, fill left out); utilization 59.2% | R1, `make final-reports` |
-| Routing | no overflow, no violation | no overflow; 0 router violations, DRC and LVS pass | R1 sign-off |
-| Static IR drop | at most 3% a rail | open: no workload power, since the power check stopped | R1 sign-off |
+| Routing | no overflow, no violation | R1: DRC and LVS pass. R2: 0 router violations, but DRC and LVS fail on router patches dropped by the ECO stage (fixed in the flow, not yet judged) | R1, R2 sign-off |
+| Static IR drop | at most 3% a rail | VDD 1.47% (10.3 mV); VSS not read yet | R2 sign-off |
 
 ## Tools
 
@@ -101,40 +108,22 @@ committed test cases.
 
 ## Open
 
-- Sign-off misses of R1, listed in `signoff/pending`: gatesim, power and ir
-  (the netlists carried each bus bit as an escaped port of its own) and
-  electrical (83 pins over 320 ps of slew at SS). Their fixes are in the
-  flow since commit 3a50e6c and c02b96a and have not run in a whole run yet.
-- The ECO stage (`make eco`) has not completed on this block. Its trial on
-  R1's routed database repaired the 83 slew misses, but the incremental
-  detailed route passed 28 GB and was stopped (`runs/eco.rst`).
-- Own checks in R1: scan_shift and xcheck stopped on a missing model of
-  ICGx4, to which the tree stage sizes the clock gates, and the
-  lane-loop and utilization report did not find sign-off's SPEF files.
-  Both are mended, and on their rerun on R1's final database every own
-  check passed (`runs/signoff.rst`).
-- The own clock report read clk's mean insertion at SS as 477 ps on R1
-  against sign-off's 444 ps, because it took the late arrival alone. It now
-  takes the arrival midway between early and late, as the port budgets do.
-  That rule gave 443.66 ps on R1 in a session of one corner, sign-off's
-  figure (`CLOCK_RECORD.rst`).
-- Cell count: 112,598 against a plan of about 52,000 (`runs/synthesis.rst`).
-  Ten lanes is the smallest count that meets the throughput limit.
-- Clock tree: TritonCTS's tree, whose top runs along the long axis, not a
-  trunk of our own. The ring's input stage stood about 190 ps after
-  ring_clk's mean on R1. The tree stage now clocks it from a branch of its
-  own, delayed to the mean, which on R2's placement (run C6 in
-  `runs/route.rst`) left it within 9 ps of the mean at SS (16 ps at FF)
-  and cut the tree stage's hold buffers from 9,719 to 9,178. C6 has not
-  been routed.
-- Hand-off views: the model check (`make views-check`) fails on R1 on the 18
-  `scan_out` arcs at SS and FF, where the models are up to 12.5 ps faster
-  than flat timing over the block's long wires to those pins. The other
-  arcs agree within 3.1 ps (`doc/integration.rst`, Hand-off views).
-- Detailed routing needs about 46 GB and 2.3 hours at 10 threads; a 32 GB
-  swap file was added to the 47 GB machine for it.
-- The eight bench runs simulate 1,844 us and took 51 s in the sign-off run
-  that `tb/README.rst` names, above the 40 s of `design.json`. The one
-  L0 iteration of the band run alone needs 921,600 cycles. The three mutation
-  survivors, with a proof for each that it changes no output at ten lanes, are
-  in `tb/README.rst`.
+- R2's misses in `signoff/pending`: the sums_valid output path (-17.3 ps
+  at SS) and LVS and DRC on the router patches that the ECO stage dropped.
+  The next whole run, with the ECO fix, the scan reorder (C5) and the tree
+  changes (C6), has not been made.
+- Detailed routing needs 43.6 GB at its peak and 2.3 to 2.8 hours at 10
+  threads. Fill was not the cause, and the cause has not been found. The
+  router needs the 32 GB swap file on the 47 GB machine.
+- The lanes in the strips above the macros (P4) relieve the spine but pull
+  the ring's input stage away from its pins, which the tree stage's ring
+  entry branch needs. They stay off until the input stage is held there.
+- The timing-model check (`make views-check`) fails on R1 on the 18
+  `scan_out` arcs, where the models are up to 12.5 ps faster than flat
+  timing (`doc/integration.rst`).
+- The bench runs took 51 s in their last sign-off run, above the 40 s of
+  `design.json`. Three mutation survivors stand, each with a proof in
+  `tb/README.rst`.
+- CI took 28 minutes on its last run before this landing, against an aim of
+  20. It runs the model tests, sign-off's function checks, the flow through
+  global placement, the early sign-off checks and the floorplan fault check.
