@@ -255,6 +255,10 @@ Sign-off's verdict was SIGNOFF FAIL. Of its checks:
   session of its own (``flow/extract.tcl``, commit c9852d9). The mended ECO,
   finish and GDS of R2 were rebuilt beside the run (R2b, 432 s, 588 s and
   53 s), but had not been judged by sign-off when this record was written.
+* clocks fails on clock-pin slew at TT: 13 of 15,790 register clock pins
+  are over 60 ps, worst ``u_jacobian.six_cycle.jz1_2[8]`` at 65.3 ps. These
+  hang on branch nets far from their buffer, which the tree stage of C6 now
+  buffers halfway along the wire.
 * lock failed on the clone's limits file, which predates the outline goal.
   R2's die is 461.16 x 115.29 um (53,167 um2, at most 53,168).
 

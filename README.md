@@ -24,7 +24,8 @@ their fixes (bus ports kept through synthesis, slew repaired with a 35%
 margin at global route, fill placed after routing, and the ECO stage on the
 routed layout's own extraction). In R2 gatesim, power and electrical pass,
 and the static drop on VDD is 1.47%. R2 ended `SIGNOFF FAIL`: one output
-path misses setup by 17.3 ps at SS, and LVS and DRC fail because the ECO
+path misses setup by 17.3 ps at SS, 13 register clock pins are over the 60 ps
+slew limit at TT (worst 65.3 ps), and LVS and DRC fail because the ECO
 stage wrote its checkpoint after extraction, which drops the router's
 patches. The ECO stage now extracts in a session of its own, and the open
 items stand in `signoff/pending` (`runs/signoff.rst`, R2).
@@ -57,7 +58,7 @@ report, a review finding or a failing test, named in its commit.
 | Gate-level simulation | bench passes on both netlists | passes from every start on both netlists | R2 sign-off |
 | Core clock | 1.0 GHz at SS with OCV | R1: setup +15.5 ps at SS, hold +3.1 ps at FF. R2: one output path (sums_valid) misses setup by 17.3 ps at SS | R1, R2 sign-off |
 | Port-register clock arrival | within 50 ps of clk's mean | 49.8 ps at SS | R1 sign-off |
-| Clock-pin slew | at most 60 ps at TT | 49.4 ps | R1 sign-off |
+| Clock-pin slew | at most 60 ps at TT | R1: 49.4 ps. R2: 13 pins over, worst 65.3 ps | R1, R2 sign-off |
 | Signal slew | Liberty's 320 ps | no pin over at any corner (R1: 83 over at SS) | R2 sign-off |
 | Lane-loop group | own path group | +263.7 ps at SS, +421.3 at TT, +513.5 at FF; 3,452 LVT and 3 RVT cells | R1, `make final-reports` on sign-off's SPEF |
 | SLVT share | at most 28% | 0.05% (63 of 130,628 cells, fill left out); utilization 59.2% | R1, `make final-reports` |
@@ -109,7 +110,7 @@ committed test cases.
 ## Open
 
 - R2's misses in `signoff/pending`: the sums_valid output path (-17.3 ps
-  at SS) and LVS and DRC on the router patches that the ECO stage dropped.
+  at SS), 13 clock pins over 60 ps of slew at TT, and LVS and DRC on the router patches that the ECO stage dropped.
   The next whole run, with the ECO fix, the scan reorder (C5) and the tree
   changes (C6), has not been made.
 - Detailed routing needs 43.6 GB at its peak and 2.3 to 2.8 hours at 10
