@@ -125,6 +125,7 @@ committed test cases.
 - The bench runs took 51 s in their last sign-off run, above the 40 s of
   `design.json`. Three mutation survivors stand, each with a proof in
   `tb/README.rst`.
-- CI took 28 minutes on its last run before this landing, against an aim of
-  20. It runs the model tests, sign-off's function checks, the flow through
+- CI (`.ci/run` on a clean clone with an empty build folder) took 25
+  minutes on commit 8914190, the last flow change of this landing, against
+  an aim of 20. It runs the model tests, sign-off's function checks, the flow through
   global placement, the early sign-off checks and the floorplan fault check.
