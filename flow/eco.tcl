@@ -3,12 +3,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 
 load_checkpoint $build/9_detail_route.odb {ss ff}
-set ::clock_tree_built 1
-set missing [read_constraints $::env(SDC_FUNC)]
-if {$missing} {
-  fail "$missing constraints in $::env(SDC_FUNC) match nothing"
-}
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -34,6 +28,17 @@ proc extract {name} {
 }
 
 extract 9_detail_route
+
+# Constraints
+# Read on the extracted parasitics, so that each port delay names the
+# register nearest the routed mean arrival, as in sign-off (see the same
+# step in the global route stage).
+set ::clock_tree_built 1
+set missing [read_constraints $::env(SDC_FUNC)]
+if {$missing} {
+  fail "$missing constraints in $::env(SDC_FUNC) match nothing"
+}
+set_propagated_clock [all_clocks]
 report_corners "routed"
 puts "routed: [electrical_misses] slew and capacitance misses"
 

@@ -3,12 +3,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 
 load_checkpoint $build/7_cts.odb {ss ff}
-set ::clock_tree_built 1
-set missing [read_constraints $::env(SDC_FUNC)]
-if {$missing} {
-  fail "$missing constraints in $::env(SDC_FUNC) match nothing"
-}
-set_propagated_clock [all_clocks]
 
 # Layers
 # Signals and the clock stay on M2 to M7. M8 and M9 carry only the supply.
@@ -52,6 +46,21 @@ if {$overflow > 0} {
 }
 
 estimate_parasitics -global_routing
+
+# Constraints
+# The port delays name the register nearest the clock's mean arrival at
+# both corners, which the SDC measures as it is read. Read before any
+# parasitics, the wires count as ideal and the choice can fall on a
+# register well off the routed mean: in run R2 a register 35 ps late at
+# SS hid a 17 ps miss at sums_valid. The constraints are therefore read
+# once the global route's parasitics are in, as sign-off reads them after
+# its extraction.
+set ::clock_tree_built 1
+set missing [read_constraints $::env(SDC_FUNC)]
+if {$missing} {
+  fail "$missing constraints in $::env(SDC_FUNC) match nothing"
+}
+set_propagated_clock [all_clocks]
 report_corners "global route"
 puts "global route: [electrical_misses] slew and capacitance misses"
 

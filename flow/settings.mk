@@ -105,10 +105,12 @@ export CTS_GATE_CELL        := ICGx4_ASAP7_75t_L
 export CTS_ENTRY_REACH      := 50
 export CTS_ENTRY_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
-# Clock inputs slower than this at SS (ps) get a buffer halfway along their
-# wire. Long wires are nearly as slow at TT, where the specification allows
-# 60 ps at a clock pin.
-export CTS_MAX_SLEW         := 60
+# Clock inputs slower than this at SS (ps), on the placement's estimate, get
+# a buffer halfway along their wire. Sign-off allows 60 ps at a clock pin at
+# TT. In run R2 the worst clock pin read 57.2 ps at SS on this estimate and
+# 65.3 ps at TT once routed (a leaf net of 24 sinks under a Jacobian clock
+# gate), 1.14 times the estimate; 50 ps here keeps such a pin near 57 ps.
+export CTS_MAX_SLEW         := 50
 export CTS_WIRE_BUFFER      := BUFx12f_ASAP7_75t_L
 # Setup is repaired with room for the global route's longer wires, and hold
 # with room for the step from estimated to extracted parasitics (ps).
