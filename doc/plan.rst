@@ -210,11 +210,10 @@ spans nearly the core's height, and only M6 crosses a macro east to west.
 From west to east:
 
 1. four macros of the banks with row bit 0 (banks 0 and 1),
-2. lanes 0 to ceil(LANES/2)-1, the last two of them in the strip above the
-   macros,
+2. lanes 0 to ceil(LANES/2)-1,
 3. the spine: stream input, band writer, warp, sample, residual and weight,
    Jacobian, sequencer and the pose and sums ports,
-4. the remaining lanes, again with the last two above the macros,
+4. the remaining lanes,
 5. four macros of the banks with row bit 1 (banks 2 and 3).
 
 In each group the two macros of a bank face each other (MY, then R0) across a
@@ -226,16 +225,21 @@ registered once at the entry to each lane group. The ring and scan pins use
 the edges beside the end macros.
 
 The macros are 84 um tall, so each macro group leaves a strip of 25.6 um of
-rows above it, about 9% of the core. Early placements left it almost empty
-but for buffers while the spine stood near 48% and one Jacobian patch at
-100%. Two lanes of each side (lanes 3 and 4 in the west, 8 and 9 in the east
-at ten lanes) are therefore placed in the strip above their macro group, side
-by side, with the last one next to its side's band. The other lanes are bands
-across the full core height against the spine. The spine and the bands share
-the room between the macro groups in proportion to their synthesized area,
-which gives them a local density of about 43%, because the spine carries
-1,024 read bits and 335 port pins and the scan swap, taps, clock tree and
-repair add 10 to 15 points of density. The strip lanes start near 30 to 34%.
+rows above it, about 9% of the core. Placements leave it almost empty but for
+buffers, while the lanes and the spine
+share the room between the macro groups in proportion to their synthesized
+area. That gives them a local density of about 43% at the floorplan, because
+the spine carries 1,024 read bits and 335 port pins and the scan swap, taps,
+clock tree and repair add 10 to 15 points of density.
+
+The strip stays empty by default. We tried two lanes of each side there
+(``STRIP_LANES = 2``, runs P4 and G3 in the placement record): the spine's
+density fell from 47.7% to 43.1% and global route still had no overflow, but
+global placement then pulled the ring's input stage about 210 um away from
+its pins on the west edge, and the clock tree's ring entry branch, which
+clocks that stage from a short branch at the ring_clk pin, no longer found
+it. The strip lanes come back once the input stage is held at its pins by a
+fence.
 
 Power
 -----
