@@ -216,8 +216,29 @@ check-floorplan-fault: $(BUILD)/5_global_place.odb
 # Layout picture for the README, cells coloured by unit
 PICTURE_DB ?= $(BUILD)/6_detail_place.odb
 picture:
+	@mkdir -p $(REPORTS)
 	env PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) flow/picture.tcl
 	python3 scripts/layout_png.py $(REPORTS)/layout_boxes.txt runs/layout.png
+
+# Static IR drop by rail from a sign-off run's node voltages, the worst node
+# of each bin drawn
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+IR_RAILS := VDD VSS
+.PHONY: ir-map ir-map-fault
+ir-map:
+	python3 scripts/ir_map.py --die $(DIE_WIDTH) $(DIE_HEIGHT) --out runs/ir_drop.png $(foreach rail,$(IR_RAILS),$(IR_DIR)/$(rail).voltage.csv)
+
+# The map must fail on a rail whose last line is cut short
+IR_FAULT := $(BUILD)/fault/ir
+ir-map-fault:
+	@mkdir -p $(IR_FAULT)
+	{ head -n 1000 $(IR_DIR)/VDD.voltage.csv; head -n 1001 $(IR_DIR)/VDD.voltage.csv | tail -n 1 | cut -d, -f1-4; } > $(IR_FAULT)/VDD.voltage.csv
+	@if python3 scripts/ir_map.py --die $(DIE_WIDTH) $(DIE_HEIGHT) --out $(IR_FAULT)/ir_drop.png $(IR_FAULT)/VDD.voltage.csv \
+	    > $(IR_FAULT)/check.log 2>&1; then \
+	  echo "ir_map drew a rail with a broken line"; exit 1; \
+	elif grep -E "VDD.voltage.csv:1001: 4 fields" $(IR_FAULT)/check.log; then \
+	  echo "ir_map rejected the broken rail, as it must"; \
+	else cat $(IR_FAULT)/check.log; echo "ir_map failed without naming line 1001"; exit 1; fi
 
 # Bump feed points for sign-off's drop check
 # The M9 straps stay as the power grid stage made them, so any later

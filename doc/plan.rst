@@ -248,9 +248,12 @@ M1 rails, M2 and M5/M6 straps over the cells and macros (the macro grids join
 the macros' M4 stripes), and M8/M9 straps that are the block's supply pins.
 Signals use M1 to M7. The static drop is taken at the functional workload's
 power plus 3 mW on each macro, with the block fed from the chip's bumps on its
-M9 straps, and must stay within 3% on each rail. The macro ends of the strip
-are the worst places, because the macros draw 24 mW of the block's roughly
-60 mW there.
+M9 straps, and must stay within 3% on each rail. We expected the worst drop
+at the macro ends, where the macros draw 24 mW of the block's roughly 60 mW.
+Run R2's map (``runs/ir_drop.png``, ``make ir-map``) puts it in the spine
+instead, low in the middle of the die (VDD 10.3 mV at (165.6, 10.5) um) and
+near its centre (VSS 9.6 mV at (188.5, 54.0) um), between the bump feeds
+where the datapath units are densest.
 
 Bump feed
 ~~~~~~~~~

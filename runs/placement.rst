@@ -19,10 +19,10 @@ global placement              271 s at four threads
 detailed placement            failed (DPL-0036, then DPL-0017)
 ============================  =======================================
 
-The picture in ``layout.png`` is P1's global placement, cells coloured by
-unit: macros grey at both ends, lanes orange against the spine, warp green,
-Jacobian blue, residual and weight violet, sample magenta, sequencer yellow,
-ring cyan, band writer red.
+P1's global placement, drawn with cells coloured by unit, had the macros at
+both ends, the lanes against the spine, and the warp, Jacobian, residual and
+weight, sample, sequencer, ring and band writer in the spine. ``layout.png``
+has since been redrawn from later runs.
 
 Cause and fix
 -------------
@@ -51,8 +51,7 @@ P2
 
 P2 (commit c589fd4) keeps the lane fences and the bank channel fences but
 drops the spine fence, which made repair and legalization take 858 s instead
-of 18 s. Detailed placement then completes, and the picture in
-``layout.png`` is P2's. Timing is with ideal clocks and placement parasitics,
+of 18 s. Detailed placement then completes. Timing is with ideal clocks and placement parasitics,
 scan flops, clock gates, 5% derates and the specification's uncertainty.
 
 ========================  ===========  ==========  ==========

@@ -1,51 +1,77 @@
 #!/usr/bin/env python3
 """Layout picture: cell outlines coloured by unit, from flow/picture.tcl's boxes."""
 
-import struct
 import sys
-import zlib
+
+from png_canvas import Canvas, text_width
 
 COLOURS = {
-    "macro": (90, 90, 90), "g_lane": (220, 120, 40), "u_jacobian": (60, 140, 220),
-    "u_warp": (70, 180, 90), "u_sample": (200, 70, 160), "u_residual_weight": (160, 110, 220),
-    "u_sequencer": (230, 200, 60), "u_ring": (120, 200, 200), "u_band_writer": (240, 100, 100),
-    "u_target_store": (150, 150, 150), "u_stream_input": (100, 100, 220),
+    "g_lane": (220, 120, 40), "u_jacobian": (60, 140, 220), "u_warp": (70, 180, 90),
+    "u_sample": (200, 70, 160), "u_residual_weight": (160, 110, 220), "u_sequencer": (230, 200, 60),
+    "u_ring": (120, 200, 200), "u_band_writer": (240, 100, 100), "u_target_store": (150, 100, 50),
+    "u_stream_input": (40, 50, 150), "macro": (90, 90, 90),
 }
 OTHER = (200, 200, 200)
 
+# Legend
+SWATCH = 14
+ENTRY_GAP = 28
+ROW_HEIGHT = 26
 
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+def read_boxes(path):
+    with open(path) as file:
+        lines = [line.split() for line in file]
+    if not lines or lines[0][0] != "die":
+        sys.exit(f"layout_png: {path} does not start with the die line")
+    return (float(lines[0][2]), float(lines[0][3])), lines[1:]
 
-    with open(path, "wb") as file:
-        file.write(b"\x89PNG\r\n\x1a\n")
-        file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        file.write(chunk(b"IEND", b""))
+
+def legend_entries(units):
+    """Units that have a colour of their own, in the table's order, then other."""
+    entries = [(unit, colour) for unit, colour in COLOURS.items() if unit in units]
+    return entries + [("other", OTHER)]
+
+
+def layout_legend(entries, width, margin, scale=2):
+    """Pixel column and row of every entry, filled left to right."""
+    column_width = max(SWATCH + 8 + text_width(name, scale) for name, _ in entries) + ENTRY_GAP
+    per_row = max(1, (width - 2 * margin + ENTRY_GAP) // column_width)
+    return [(margin + (index % per_row) * column_width, (index // per_row) * ROW_HEIGHT)
+            for index in range(len(entries))]
 
 
 def main(boxes_path, png_path, width=1600):
-    lines = [line.split() for line in open(boxes_path)]
-    die_w, die_h = float(lines[0][2]), float(lines[0][3])
-    scale = width / die_w
-    height = int(die_h * scale) + 1
-    pixels = bytearray([255] * (width * height * 3))
+    die, boxes = read_boxes(boxes_path)
+    scale = width / die[0]
+    die_height = int(die[1] * scale) + 1
+    units = {fields[0] for fields in boxes}
+    entries = legend_entries(units)
+    margin = 12
+    places = layout_legend(entries, width, margin)
+    legend_top = die_height + 14
+    canvas = Canvas(width, legend_top + places[-1][1] + ROW_HEIGHT + 6)
 
     # Macros first, then cells on top
-    ordered = sorted(lines[1:], key=lambda fields: fields[0] != "macro")
+    ordered = sorted(boxes, key=lambda fields: fields[0] != "macro")
     for unit, *corners in ordered:
         x0, y0, x1, y1 = (float(value) for value in corners)
-        colour = COLOURS.get(unit, OTHER)
-        for y in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
-            row = height - 1 - y
-            for x in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
-                index = (row * width + x) * 3
-                pixels[index:index + 3] = bytes(colour)
-    write_png(png_path, width, height, pixels)
+        canvas.box(int(x0 * scale), die_height - 1 - int(y1 * scale),
+                   int(x1 * scale) + 1, die_height - int(y0 * scale), COLOURS.get(unit, OTHER))
+
+    for (name, colour), (x, y) in zip(entries, places):
+        top = legend_top + y
+        canvas.box(x, top, x + SWATCH, top + SWATCH, colour)
+        canvas.outline(x, top, x + SWATCH, top + SWATCH, (0, 0, 0))
+        canvas.text(x + SWATCH + 8, top, name)
+    canvas.save(png_path)
+
+    unlisted = sorted(unit for unit in units if unit not in COLOURS and unit != "other")
+    if unlisted:
+        print("drawn as other: " + " ".join(unlisted))
 
 
 if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: layout_png.py BOXES PNG")
     main(sys.argv[1], sys.argv[2])

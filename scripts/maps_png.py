@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Density and congestion pictures from the grids that flow/maps.tcl writes."""
 
-import struct
 import sys
-import zlib
+
+from png_canvas import Canvas, ramp, text_width
 
 WIDTH = 1200
 MACRO = (110, 110, 110)
@@ -15,61 +15,9 @@ TEXT = (0, 0, 0)
 STOPS = [(0, (40, 60, 200)), (40, (40, 170, 90)), (70, (230, 220, 50)),
          (90, (240, 140, 30)), (100, (210, 30, 30))]
 
-# 3 x 5 digits for the scale labels
-GLYPHS = {
-    "0": "111101101101111", "1": "010110010010111", "2": "111001111100111",
-    "3": "111001111001111", "4": "101101111001001", "5": "111100111001111",
-    "6": "111100111101111", "7": "111001010010010", "8": "111101111101111",
-    "9": "111101111001111", "%": "101001010100101",
-}
-
 
 def colour(percent):
-    if percent >= STOPS[-1][0]:
-        return STOPS[-1][1]
-    for (low, low_colour), (high, high_colour) in zip(STOPS, STOPS[1:]):
-        if percent < high:
-            share = max(0.0, (percent - low) / (high - low))
-            return tuple(int(a + share * (b - a)) for a, b in zip(low_colour, high_colour))
-    return STOPS[0][1]
-
-
-class Canvas:
-    def __init__(self, width, height):
-        self.width = width
-        self.height = height
-        self.pixels = bytearray(BACKGROUND * (width * height))
-
-    def box(self, x0, y0, x1, y1, rgb):
-        for y in range(max(0, y0), min(self.height, y1)):
-            start = (y * self.width + max(0, x0)) * 3
-            end = (y * self.width + min(self.width, x1)) * 3
-            if end > start:
-                self.pixels[start:end] = bytes(rgb) * ((end - start) // 3)
-
-    def text(self, x, y, string, scale=2):
-        for glyph in string:
-            bits = GLYPHS.get(glyph)
-            if bits:
-                for index, bit in enumerate(bits):
-                    if bit == "1":
-                        column, row = index % 3, index // 3
-                        self.box(x + column * scale, y + row * scale,
-                                 x + (column + 1) * scale, y + (row + 1) * scale, TEXT)
-            x += 4 * scale
-
-    def save(self, path):
-        rows = b"".join(b"\x00" + bytes(self.pixels[y * self.width * 3:(y + 1) * self.width * 3])
-                        for y in range(self.height))
-
-        def chunk(kind, data):
-            return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-        with open(path, "wb") as file:
-            file.write(b"\x89PNG\r\n\x1a\n")
-            file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)))
-            file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-            file.write(chunk(b"IEND", b""))
+    return ramp(STOPS, percent)
 
 
 def read_grids(path):
@@ -144,7 +92,8 @@ def draw_scale(canvas, top):
     for percent in range(0, 121, 20):
         x = left + (right - left) * percent // 120
         canvas.box(x, top + 14, x + 1, top + 20, TEXT)
-        canvas.text(x - 6, top + 24, f"{percent}%")
+        label = f"{percent}%"
+        canvas.text(x - text_width(label) // 2, top + 24, label)
     return top + 40
 
 

@@ -7,10 +7,12 @@ solver the 28 normal-equation totals of every iteration. It is one flat ASAP7
 block at 1.0 GHz with eight `fakeram_256x128` macros holding the target level,
 placed between the depth ISP (south) and the pose solver (north).
 
-![Routed layout of run R1, standard cells coloured by unit](runs/layout.png)
+![Routed layout of run R2, standard cells coloured by unit](runs/layout.png)
 
-The routed layout of run R1 with its fill left out: macros at both ends, the
-lanes against the spine, the datapath units in the spine.
+The routed layout of run R2 with its fill left out (`make picture`): macros at
+both ends, the lanes against them, the datapath units in the spine. The
+legend names each unit's colour, and "other" holds the top level's cells,
+the clock tree and the repair and hold buffers.
 
 The specification is in `doc/`: the plan, the interface, the datapath
 arithmetic, the integration notes and the design review. Runs are recorded
