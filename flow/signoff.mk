@@ -16,9 +16,13 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The whole run is also the release run, so the release bars apply and no
+# item may stay open. SIGNOFF_FLAGS=--record gives a run that reports items
+# listed in signoff/pending as open instead.
+SIGNOFF_FLAGS ?= --record --release
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  exit $${PIPESTATUS[0]}
 
 own-checks:
