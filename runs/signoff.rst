@@ -241,24 +241,41 @@ Sign-off's verdict was SIGNOFF FAIL. Of its checks:
   every start, the workload's power is computed, and no pin is over the
   slew or capacitance limit at any corner. Their pending rows had nothing
   left to hold and were removed.
-* The static drop on VDD is 10.3 mV, 1.47% of the supply (worst 0.690 V,
-  average drop 4.8 mV), with 3 mW on each macro and the bump feed of
-  ``signoff/power_sources.toml``. VSS was still being judged when this
-  record was written.
+* The static drop is 10.3 mV on VDD, 1.47% of the supply (worst 0.690 V,
+  average drop 4.8 mV), and 9.6 mV on VSS (1.37%, average 5.6 mV), at
+  70.3 mW with 3 mW on each macro and the bump feed of
+  ``signoff/power_sources.toml``. ``runs/ir_drop.png`` is R2's drop map
+  (``make ir-map``).
 * slack fails one item: ``output_setup/func/SS`` at -17.3 ps, from
   ``u_core_reset.rst_n_out`` to ``sums_valid``. It is the only one of 95
-  output endpoints that misses.
+  output endpoints that misses. The path runs from the core reset register
+  through 430 ps of the reset's buffer tree and the port's AND gate, which
+  keeps ``sums_valid`` low during reset. OpenRCX's SPEF gives exactly
+  sign-off's -17.276 ps once the constraints are read after it. The ECO
+  stage read them before extraction, and the port delays then named the
+  register nearest the mean on ideal wires with both corners loaded
+  (``u_jacobian.six_cycle.ok_2``, 430 ps at SS, against 395 ps for sign-off's
+  ``depth_total[31]``), which put the port at +18.3 ps. So neither the ECO
+  stage nor the repair rounds of global route saw the miss. Global route and
+  the ECO stage now read the constraints once the parasitics are in (commit
+  b59986c).
 * lvs and drc fail because the ECO stage wrote its checkpoint after OpenRCX
   extraction, which drops the router's patches. The GDS lacked 12 wires and
   vias of the database, and the deck found 35,914 V1 enclosures by M2 and
   2,959 corner spacings on the windows it ran. The stage now extracts in a
   session of its own (``flow/extract.tcl``, commit c9852d9). The mended ECO,
   finish and GDS of R2 were rebuilt beside the run (R2b, 432 s, 588 s and
-  53 s), but had not been judged by sign-off when this record was written.
+  53 s). ``signoff run --only lvs,drc,routing`` on R2b passed all three
+  (lvs 7 of 7, routing 6 of 6, drc 3 of 3 on its sample of windows).
 * clocks fails on clock-pin slew at TT: 13 of 15,790 register clock pins
-  are over 60 ps, worst ``u_jacobian.six_cycle.jz1_2[8]`` at 65.3 ps. These
-  hang on branch nets far from their buffer, which the tree stage of C6 now
-  buffers halfway along the wire.
+  are over 60 ps, worst ``u_jacobian.six_cycle.jz1_2[8]`` at 65.3 ps. All
+  13 hang on one leaf net of 24 sinks under a Jacobian clock gate
+  (``clknet_4_3__leaf_u_jacobian.six_cycle.step[12].u_step_gate.gclk``,
+  BUFx12f). On R2's tree its worst pin read 57.2 ps at SS on the placement
+  estimate, 62.6 ps at TT on the global route and 65.3 ps at TT routed. R2's
+  tree predates C6's long-wire buffers, whose threshold of 60 ps at SS on
+  the placement estimate would not have caught it, so the threshold is now
+  50 ps (commit b59986c).
 * lock failed on the clone's limits file, which predates the outline goal.
   R2's die is 461.16 x 115.29 um (53,167 um2, at most 53,168).
 
