@@ -24,20 +24,22 @@ The block is not signed off. Run R1, the first whole `make signoff`, ended
 `SIGNOFF OPEN` with gatesim, power, ir and electrical open. Run R2 carried
 their fixes (bus ports kept through synthesis, slew repaired with a 35%
 margin at global route, fill placed after routing, and the ECO stage on the
-routed layout's own extraction). In R2 gatesim, power and electrical pass,
-and the static drop on VDD is 1.47%. R2 ended `SIGNOFF FAIL`: one output
-path misses setup by 17.3 ps at SS, 13 register clock pins are over the 60 ps
-slew limit at TT (worst 65.3 ps), and LVS and DRC fail because the ECO
-stage wrote its checkpoint after extraction, which drops the router's
-patches. The ECO stage now extracts in a session of its own, and the open
-items stand in `signoff/pending` (`runs/signoff.rst`, R2).
+routed layout's own extraction). In R2 gatesim, power, electrical and ir
+pass, with a static drop of 1.47% on VDD and 1.37% on VSS. R2 ended
+`SIGNOFF FAIL`: the sums_valid output misses setup by 17.3 ps at SS, 13
+register clock pins on one leaf net are over the 60 ps slew limit at TT
+(worst 65.3 ps), and LVS and DRC failed on router patches that the ECO stage
+dropped. R2b, R2's last stages rebuilt with the ECO stage's extraction in a
+session of its own, passes LVS, DRC and routing. The causes of the other two
+misses are found and fixed in the flow (commit b59986c), and they stand in
+`signoff/pending` until a whole run shows them closed (`runs/signoff.rst`,
+R2).
 
 The flow also gained, each judged at the clock tree or global route on R2's
-placement and not yet in a whole run: the scan chains stitched again in
-clock-tree order (hold buffers 9,719 to 3,855, run C5), the ring's input
-stage on a clock branch of its own and no slow clock edge inside the tree
-(run C6), and a fixed outline with lanes in the strips above the macros
-(runs P4 and G3, not the default yet, see `runs/placement.rst`).
+placement: the scan chains stitched again in clock-tree order (hold buffers
+9,719 to 3,855, run C5) and the ring's input stage on a clock branch of its
+own with no slow clock edge inside the tree (run C6). Lanes in the strips
+above the macros (runs P4 and G3) stay off, for the reason in the plan.
 
 **The RTL is frozen** at commit 02b93a2. Its synthesis (S3) has 112,598
 cells, 15,968 of them flip-flops, with 15,161 um2 of standard cells and
@@ -64,8 +66,8 @@ report, a review finding or a failing test, named in its commit.
 | Signal slew | Liberty's 320 ps | no pin over at any corner (R1: 83 over at SS) | R2 sign-off |
 | Lane-loop group | own path group | +263.7 ps at SS, +421.3 at TT, +513.5 at FF; 3,452 LVT and 3 RVT cells | R1, `make final-reports` on sign-off's SPEF |
 | SLVT share | at most 28% | 0.05% (63 of 130,628 cells, fill left out); utilization 59.2% | R1, `make final-reports` |
-| Routing | no overflow, no violation | R1: DRC and LVS pass. R2: 0 router violations, but DRC and LVS fail on router patches dropped by the ECO stage (fixed in the flow, not yet judged) | R1, R2 sign-off |
-| Static IR drop | at most 3% a rail | VDD 1.47% (10.3 mV); VSS not read yet | R2 sign-off |
+| Routing | no overflow, no violation | R1: DRC and LVS pass. R2: 0 router violations, DRC and LVS fail on router patches dropped by the ECO stage. R2b: DRC, LVS and routing pass | R1, R2 sign-off; R2b, `--only lvs,drc,routing` |
+| Static IR drop | at most 3% a rail | VDD 1.47% (10.3 mV), VSS 1.37% (9.6 mV), map in `runs/ir_drop.png` | R2 sign-off, commit 822aa98 |
 
 ## Tools
 
@@ -111,10 +113,10 @@ committed test cases.
 
 ## Open
 
-- R2's misses in `signoff/pending`: the sums_valid output path (-17.3 ps
-  at SS), 13 clock pins over 60 ps of slew at TT, and LVS and DRC on the router patches that the ECO stage dropped.
-  The next whole run, with the ECO fix, the scan reorder (C5) and the tree
-  changes (C6), has not been made.
+- R2's two misses in `signoff/pending`: the sums_valid output path
+  (-17.3 ps at SS) and 13 clock pins over 60 ps of slew at TT. A whole run
+  with their fixes, the scan reorder (C5) and the tree changes (C6) has not
+  ended yet.
 - Detailed routing needs 43.6 GB at its peak and 2.3 to 2.8 hours at 10
   threads. Fill was not the cause, and the cause has not been found. The
   router needs the 32 GB swap file on the 47 GB machine.
