@@ -136,7 +136,7 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 	@grep -E "^detailed route violations" $(LOGS)/9_detail_route.log
 
 # 11. Timing ECO on the routed layout's extraction
-ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENTS \
+ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SWAP_PASSES GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 $(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha

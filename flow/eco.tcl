@@ -54,6 +54,75 @@ proc cell_states {} {
 
 # A layout that needs no round goes on unchanged.
 file copy -force $build/9_detail_route.odb $build/10_eco.odb
+
+# Hold by threshold voltage
+# A hold miss of a few picoseconds is mended first by the next slower
+# flavour (SLVT to LVT, LVT to RVT) of a cell on the short path. The
+# flavours share their outline and pins, so the routes stay as they are. In
+# run R3 a routed round for six hold buffers stopped after 75 minutes, with
+# the router finding no access to a pin that the round had not touched
+# (DRT-1231).
+proc slower_flavour {cell} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[regsub "_ASAP7_75t$from\$" $cell "_ASAP7_75t$to" slower]} {
+      return $slower
+    }
+  }
+  return ""
+}
+
+proc hold_candidate {path} {
+  set pins [$path pins]
+  for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    set inst [$pin instance]
+    set cell [[$inst liberty_cell] name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $cell]} continue
+    set slower [slower_flavour $cell]
+    if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
+    return [list [get_full_name $inst] $slower]
+  }
+  return {}
+}
+
+set margin $::env(ECO_HOLD_MARGIN)
+set swaps 0
+for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
+  lassign [worst_slacks] setup hold
+  if {$hold * 1e12 >= $margin} break
+  set chosen [dict create]
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set candidate [hold_candidate [$end path]]
+      if {[llength $candidate]} {
+        dict set chosen {*}$candidate
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} break
+  set before [dict create]
+  dict for {name slower} $chosen {
+    set inst [get_cells $name]
+    dict set before $name [get_property $inst ref_name]
+    replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+  }
+  lassign [worst_slacks] new_setup new_hold
+  if {$new_setup < 0 || $new_hold < $hold} {
+    dict for {name cell} $before {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    }
+    puts "hold swaps, pass $pass: [dict size $chosen] swaps taken back (setup [format %.1f [expr {$new_setup * 1e12}]] ps, hold [format %.1f [expr {$new_hold * 1e12}]] ps)"
+    break
+  }
+  incr swaps [dict size $chosen]
+  report_corners "after hold swaps, pass $pass ([dict size $chosen] cells)"
+}
+if {$swaps > 0} {
+  write_checkpoint 10_eco
+}
+puts "hold swaps: $swaps cells given a slower flavour"
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [worst_slacks] setup hold
   if {$setup >= 0 && $hold >= 0 && [electrical_misses] == 0} break

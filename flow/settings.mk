@@ -149,6 +149,8 @@ export RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_ROUNDS       := 2
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN  := 5
+# Passes of slower cell flavours for hold before a routed round
+export ECO_SWAP_PASSES  := 4
 
 # GDS
 # The kit ships no layout for the SRAM macro, which stays an empty cell.
