@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_JOBS := 14
 OWN_CHECKS := scan_shift:scan-shift xcheck:xcheck vt_and_utilization:final-reports \
   clock_tree:clock-report
-.PHONY: signoff signoff-run own-checks final-reports
+.PHONY: signoff signoff-run release own-checks final-reports
 
 # The own checks run whatever the sign-off command's verdict, so that one
 # run reports every miss.
@@ -16,13 +16,17 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The whole run is also the release run, so the release bars apply and no
-# item may stay open. SIGNOFF_FLAGS=--record gives a run that reports items
-# listed in signoff/pending as open instead.
-SIGNOFF_FLAGS ?= --record --release
+# The release run compares its figures with this run's record, so it is a
+# run of its own (make release) on the same layout.
+SIGNOFF_FLAGS ?= --record
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  exit $${PIPESTATUS[0]}
+
+release:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_release --release 2>&1 | tee $(SIGNOFF_OUT)_release.log; \
 	  exit $${PIPESTATUS[0]}
 
 own-checks:

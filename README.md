@@ -101,7 +101,8 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF, checked against the database (`VIEW_FROM=` another run's folder) |
 | `make views-check` | every arc of the timing models against flat timing of the netlist and its SPEF, by interface and corner |
-| `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run with the release bars (recorded in `runs/signoff.csv`) and the project's own checks |
+| `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks |
+| `make release` | the sign-off run with the release bars on the same layout, after `make signoff` |
 | `make scan-shift`, `make xcheck` | shift through every scan chain of the final netlist; four-state Icarus run after reset |
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin; density and congestion maps |
 | `make hold-report` | the hold buffers of a database (`HOLD_DB`) traced to their endpoints, by endpoint class, with each endpoint's hold slack without them in both modes |
