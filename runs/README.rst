@@ -27,17 +27,19 @@ P4     c1d4cb9     detailed place  115,221    .         +8.0      0        34.0 
 G3     c1d4cb9     global route    .          .         +23.0     0        +10.5     0      .
 C5     ad1b897     clock tree      .          .         +20.0     0        +15.0     .      .
 C6     3a6f998     clock tree      .          .         +20.5     0        +11.9     .      .
+R3     3d90249     sign-off        .          .         +23.1     0        +5.8      0      .
 =====  ==========  ==============  =========  ========  ========  =======  ========  =====  ==========
 
 P2's and P3's cells are those after repair and their area includes taps.
 Hold figures are the worst at SS; at FF they were 0.5 ps (P2, P3) and 1.6 ps
-(G2), 2.8 ps (C4), 3.1 ps (R1, E1), 0.4 ps (R2), 9.6 ps (G3), 7.2 ps (C5), 3.8 ps (C6).
+(G2), 2.8 ps (C4), 3.1 ps (R1, E1), 0.4 ps (R2), 9.6 ps (G3), 7.2 ps (C5), 3.8 ps (C6), 4.3 ps (R3).
 R2's figures are OpenRCX's in its ECO stage; its stages up to the tree
 are those of d37d74e. C5 and C6 rerun the tree stage on R2's placement.
 R2's sign-off run failed on the router patches that its ECO stage dropped
 (``signoff.rst``). R2b is R2's ECO, finish and GDS stages rebuilt with the
 extraction of c9852d9, judged by sign-off's lvs, drc and routing checks
-alone. C3 and G2 start from P2's placement,
+alone. R3's layout figures are OpenRCX's in its ECO stage, hold after the
+flavour swaps; its stages up to detailed route ran at b59986c. C3 and G2 start from P2's placement,
 C4 from P3's. R1's figures are sign-off's on the extracted layout
 (``signoff.rst``), with cells and area as placed with taps and without fill, and the DRC
 count of the kit's deck, on the command's sample of windows. Timing before C3 is with ideal

@@ -280,3 +280,64 @@ Sign-off's verdict was SIGNOFF FAIL. Of its checks:
   R2's die is 461.16 x 115.29 um (53,167 um2, at most 53,168).
 
 The project's own checks did not run in R2 by the time of this record.
+
+R3: the closing run
+-------------------
+
+R3 is ``make signoff`` in a clean clone of commit b59986c, with ``build/``
+empty. Synthesis to detailed route ran at that commit. The ECO stage then
+stopped (see below), and ``make signoff`` was run again at commit 3d90249,
+which changes only the ECO stage, so make kept stages 1 to 9 and began at
+the ECO stage. The sign-off run itself was started at commit f51d1e8, whose
+changes since 3d90249 touch no stage input (the release target, documents
+and pictures).
+
+==============================  ================  ================
+Stage                           R2                R3
+==============================  ================  ================
+synthesis, cells                112,598 (S3)      111,903
+tree, hold buffers              9,719             5,017
+tree, long clock wires          none (pre-C6)     29 buffers on 17 nets
+ring entry, from the mean       .                 +5.3 ps at SS
+global route, SS setup / hold   +21.0 / +14.6 ps  +22.1 / +10.7 ps
+  FF hold                       +9.7 ps           +9.9 ps
+  sums_valid at SS              .                 +36.7 ps
+slew buffers at global route    543 in 213 nets   577 in 227 nets
+detailed route, 10 threads      9,969 s           7,493 s
+  peak memory, swap used        43.6 GB           44.2 GB, none
+  violations, iterations 0-5    32,366 to 0       32,750 to 0
+OpenRCX after routing           SS +8.2 / +7.5    SS +23.1 / -0.5 ps
+  setup / hold                  FF hold +0.4      FF hold +3.4 ps
+ECO stage                       no round          7 flavour swaps
+  after the ECO                 .                 SS hold +5.8, FF +4.3 ps
+==============================  ================  ================
+
+R3's detailed route ran alone on the machine. Its memory grew with the first
+iteration (34.1 GB at 50%, 41.6 GB at its end, 44.2 GB at the peak in the
+second) and stayed in the 47 GB of RAM, so the swap file was not touched.
+
+After routing, seven register inputs on ``u_ring``'s header missed hold at
+SS by up to 0.53 ps, all on paths from ``ring_in_data`` through a hold
+buffer, the port's input buffer and a second hold buffer:
+
+    routed: ss setup WNS 23.1 ps  TNS 0.0 ps  hold WNS -0.5 ps
+    routed: ff setup WNS 263.0 ps  TNS 0.0 ps  hold WNS 3.4 ps
+
+The ECO stage's routed round inserted six hold buffers and ran the router
+again. The router worked over the whole block rather than around the 12
+rerouted nets, took 25 minutes an iteration at up to 48.5 GB, left 370 M1
+and M2 spacing markers after two iterations, and stopped on a pin that the
+round had not touched::
+
+    [ERROR DRT-1231] Pin u_sample.field_low\[54\]$_DFF_P_/D does not have access point
+
+The stage now mends small hold misses first by giving a cell on the short
+path the next slower flavour (LVT to RVT), which keeps the outline and the
+pins, so no route changes. In R3 the seven input buffers became
+``BUFx2_ASAP7_75t_R``:
+
+    after hold swaps, pass 1 (7 cells): ss setup WNS 23.1 ps  TNS 0.0 ps  hold WNS 5.8 ps
+    after hold swaps, pass 1 (7 cells): ff setup WNS 267.3 ps  TNS 0.0 ps  hold WNS 4.3 ps
+
+The routed round stays for misses that the swaps cannot mend, and its
+DRT-1231 stop is not mended yet.

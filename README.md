@@ -7,9 +7,9 @@ solver the 28 normal-equation totals of every iteration. It is one flat ASAP7
 block at 1.0 GHz with eight `fakeram_256x128` macros holding the target level,
 placed between the depth ISP (south) and the pose solver (north).
 
-![Routed layout of run R2, standard cells coloured by unit](runs/layout.png)
+![Routed layout of run R3, standard cells coloured by unit](runs/layout.png)
 
-The routed layout of run R2 with its fill left out (`make picture`): macros at
+The routed layout of run R3 with its fill left out (`make picture`): macros at
 both ends, the lanes against them, the datapath units in the spine. The
 legend names each unit's colour, and "other" holds the top level's cells,
 the clock tree and the repair and hold buffers.
