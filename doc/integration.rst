@@ -4,13 +4,13 @@ Integration notes
 ``rgbd_odometry`` is delivered as a hard macro for the chip top. It abuts the
 depth ISP on its south edge and the pose solver on its north edge, and it sits
 on the register ring between its west and east neighbours. The figures below
-come from run R1 (layout at commit 2291d72, see the runs table), the
-development database. The release database will come from run R2, and every
-figure taken from a database is made again by ``make views views-check`` on it.
+come from run R3 (layout at commit 3d90249, see the runs table), the closing
+run, where a section names R3. Sections that name R1 (layout at commit
+2291d72) keep that run's figures, which R3 has not replaced yet. Every figure
+taken from a database is made again by ``make views views-check`` on it.
 
-The block is not signed off (see the README), so these notes describe the
-hand-off of a block whose open sign-off items are listed in
-``signoff/pending``.
+The block's sign-off state is given in the README, and any open item is
+listed in ``signoff/pending``.
 
 Outline and pins
 ----------------
@@ -217,9 +217,9 @@ Hand-off views
 ``make views`` writes the views for the chip top from a routed database and
 its GDS into ``build/rgbd_odometry/views/``. ``VIEW_FROM`` names the folder
 that holds the database (``final.odb``, ``final.gds``, ``final.sdc``), by
-default the build's own, and that folder is only read. For R1:
+default the build's own, and that folder is only read. For R3:
 
-    make views-check VIEW_FROM=<R1 build folder>/rgbd_odometry THREADS=2
+    make views-check VIEW_FROM=<R3 build folder>/rgbd_odometry THREADS=2
 
 Every view that carries timing is written for the functional mode. The models
 and the parasitics come from the layout extracted with the platform's rules,
@@ -384,36 +384,44 @@ latest arrival). The output spread is the model's clock-to-output less the
 shortest path to the same output with the early derate, which is how
 optimistic a hold check against the model can be.
 
-R1's result, from ``flow/views_timing.tcl`` on the views written at this
-commit from R1's database, at SS and FF (the TT flat run did not run, see
-below). Each cell is the worst difference, model less flat, in ps, with its
-port. Setup, hold and the clock tree agree to 0.0 ps at both corners.
+R3's result, from ``flow/views_timing.tcl`` on the views that ``make
+views-check`` wrote at commit f51d1e8 from R3's final database, at all three
+corners. Each cell is the worst difference, model less flat, in ps, with its
+port. Setup, hold and the clock tree agree to 0.0 ps at every corner.
 
-========  ======  =====  =======================  =====================  =====  ==================
-Group     Corner  Arcs   Clock to output          Allowed                OCV    Output spread
-========  ======  =====  =======================  =====================  =====  ==================
-streams   SS      604    -0.5 (``ref_tready``)    11.5                   +50.0  +420.3
-solver    SS      402    -2.1 (``sums_data[36]``) 12.4                   +45.0  +362.4
-ring      SS      102    -1.3 (``ring_out_data``) 11.8                   +55.6  +573.6
-resets    SS      2      .                        .                      .      .
-scan      SS      54     -12.2 (``scan_out[1]``)  3.1                    +37.1  +56.6
-streams   FF      604    -0.5 (``ref_tready``)    5.9                    +29.9  +248.5
-solver    FF      402    -3.1 (``sums_data[32]``) 6.2                    +29.1  +259.5
-ring      FF      102    -1.2 (``ring_out_data``) 6.0                    +32.4  +331.0
-resets    FF      2      .                        .                      .      .
-scan      FF      54     -12.5 (``scan_out[1]``)  2.0                    +22.7  +26.4
-========  ======  =====  =======================  =====================  =====  ==================
+========  ======  =====  ==========================  =======  =====  ==================
+Group     Corner  Arcs   Clock to output             Allowed  OCV    Output spread
+========  ======  =====  ==========================  =======  =====  ==================
+streams   SS      604    -0.5 (``tgt_tready``)       11.6     +46.3  +376.9
+solver    SS      402    -2.7 (``sums_data[21]``)    12.0     +42.2  +333.1
+ring      SS      102    -1.7 (``ring_out_data[0]``) 11.7     +43.9  +391.7
+resets    SS      2      .                           .        .      .
+scan      SS      54     -12.0 (``scan_out[2]``)     3.1      +36.2  +50.6
+streams   TT      604    -0.5 (``tgt_tready``)       8.0      +34.7  +283.6
+solver    TT      402    -3.1 (``sums_data[6]``)     8.1      +32.4  +267.2
+ring      TT      102    -1.5 (``ring_out_data[0]``) 8.1      +31.2  +261.1
+resets    TT      2      .                           .        .      .
+scan      TT      54     -12.2 (``scan_out[2]``)     2.3      +27.6  +34.8
+streams   FF      604    -0.5 (``tgt_tready``)       5.9      +28.2  +234.1
+solver    FF      402    -3.6 (``sums_data[6]``)     6.0      +26.7  +226.1
+ring      FF      102    -1.4 (``ring_out_data[0]``) 6.0      +23.9  +184.0
+resets    FF      2      .                           .        .      .
+scan      FF      54     -12.3 (``scan_out[2]``)     2.0      +22.8  +25.7
+========  ======  =====  ==========================  =======  =====  ==================
 
-The check fails on R1: all 18 ``scan_out`` arcs at each corner are faster in
-the model than in flat timing, by 5.8 to 12.2 ps at SS and up to 12.5 ps at
-FF, against allowances of 2 to 3 ps. These pins are driven over the longest
-wires of the block (17 to 31 fF from the chain's last flip-flop to the east
-edge), and the flat timer delays the 4 fF at the far end of that wire by the
-wire's resistance, which the model's table cannot carry and which our
-allowance leaves out. This is a weakness of the derived allowance as much as
-of the model. It stays a listed miss: a top that times ``scan_out`` in the
-functional mode from the models must add 13 ps, and the shift mode is timed
-flat anyway. The functional outputs agree within 3.1 ps.
+The check fails on R3, as it did on R1 and R2b: all 18 ``scan_out`` arcs at
+each corner are faster in the model than in flat timing, by 5.8 to 12.0 ps at
+SS, 6.3 to 12.2 ps at TT and 6.5 to 12.3 ps at FF, against allowances of 2 to
+3 ps. Each chain's last flip-flop drives its ``scan_out`` pin directly,
+over the longest wires of the block (17 to 31 fF from the flip-flop to the
+east edge on R1), because the scan stitching connects the port to the last
+flip-flop's output and removes the port's buffer. The flat timer delays the
+4 fF at the far end of that wire by the wire's resistance, which the model's
+table cannot carry. It stays a listed miss: a top that times ``scan_out`` in
+the functional mode from the models must add 13 ps, and the shift mode is
+timed flat anyway. A buffer at each ``scan_out`` pin would remove the wire
+after the last cell, and has not been tried. The functional outputs agree
+within 3.6 ps.
 
 The first views of R1 were written from constraints that kept
 ``set_load``. Their clock-to-output tables then carried the 4 fF twice, because
