@@ -77,14 +77,14 @@ SRAM model and an assumed activity).
 
 The specification's 3% a rail covers the block's own grid, from its pads to
 the cell rails. The drop in the bumps, the package and the chip's wiring
-above the pads adds to it, so the chip's budget must hold both. In run R2's
-sign-off, at 70.3 mW from the workload simulation and 3 mW a macro, the
-block's own worst static drop is 10.3 mV on VDD (1.47% of 0.70 V) and
-9.6 mV on VSS (1.37%). If the chip keeps 3% for the whole path, that leaves
-1.53% of VDD and 1.63% of VSS for the bumps, the package and the wiring above
-the pads. The figures are estimates, since the macros' power is the 3 mW that
-the sign-off configuration gives them. No figure exists for R1, whose power
-check stopped before the workload simulation.
+above the pads adds to it, so the chip's budget must hold both. In run R3's
+sign-off, at 70.4 mW from the workload simulation and 3 mW a macro, the
+block's own worst static drop is 9.9 mV on VDD (1.42% of 0.70 V) and 9.65 mV
+on VSS (1.38%), in the spine's south half (``runs/ir_drop.png``). If the chip
+keeps 3% for the whole path, that leaves 1.58% of VDD and 1.62% of VSS for
+the bumps, the package and the wiring above the pads. The figures are
+estimates, since the macros' power is the 3 mW that the sign-off
+configuration gives them. R2 read 1.47% and 1.37%.
 
 Timing budgets
 --------------

@@ -250,10 +250,10 @@ Signals use M1 to M7. The static drop is taken at the functional workload's
 power plus 3 mW on each macro, with the block fed from the chip's bumps on its
 M9 straps, and must stay within 3% on each rail. We expected the worst drop
 at the macro ends, where the macros draw 24 mW of the block's roughly 60 mW.
-Run R2's map (``runs/ir_drop.png``, ``make ir-map``) puts it in the spine
-instead, low in the middle of the die (VDD 10.3 mV at (165.6, 10.5) um) and
-near its centre (VSS 9.6 mV at (188.5, 54.0) um), between the bump feeds
-where the datapath units are densest.
+The maps of runs R2 and R3 (``runs/ir_drop.png`` is R3's, ``make ir-map``)
+put it in the spine instead, in the south half of the die between the bump
+feeds, where the datapath units are densest (R3: VDD 9.9 mV at (165.6,
+22.4) um, VSS 9.65 mV at (156.8, 32.9) um).
 
 Bump feed
 ~~~~~~~~~

@@ -244,8 +244,8 @@ Sign-off's verdict was SIGNOFF FAIL. Of its checks:
 * The static drop is 10.3 mV on VDD, 1.47% of the supply (worst 0.690 V,
   average drop 4.8 mV), and 9.6 mV on VSS (1.37%, average 5.6 mV), at
   70.3 mW with 3 mW on each macro and the bump feed of
-  ``signoff/power_sources.toml``. ``runs/ir_drop.png`` is R2's drop map
-  (``make ir-map``).
+  ``signoff/power_sources.toml``. The worst VDD node is at (165.6, 10.5) um
+  and the worst VSS node at (188.5, 54.0) um on R2's map (``make ir-map``).
 * slack fails one item: ``output_setup/func/SS`` at -17.3 ps, from
   ``u_core_reset.rst_n_out`` to ``sums_valid``. It is the only one of 95
   output endpoints that misses. The path runs from the core reset register
@@ -341,3 +341,33 @@ pins, so no route changes. In R3 the seven input buffers became
 
 The routed round stays for misses that the swaps cannot mend, and its
 DRT-1231 stop is not mended yet.
+
+Sign-off of R3
+~~~~~~~~~~~~~~
+
+The sign-off run took 3,937 s at 14 jobs and ended::
+
+    SIGNOFF PASS rgbd_odometry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff/pending`` was empty for it, and ``runs/signoff.csv`` is its
+record. Every check that R2 failed passes: slack 42 of 42, clocks 16 of 16,
+lvs 7 of 7, drc 3 of 3 on its sample of windows, and routing 6 of 6.
+
+Slack by mode and corner (ns), from the run's ``timing/MODE/CORNER/sta.tsv``:
+
+======  ======  ========  ========
+Mode    Corner  Setup     Hold
+======  ======  ========  ========
+func    SS      +0.0231   +0.0061
+func    TT      +0.1952   +0.0068
+func    FF      +0.2640   +0.0027
+shift   SS      +0.7388   +0.0061
+shift   TT      +0.8224   +0.0068
+shift   FF      +0.8684   +0.0027
+======  ======  ========  ========
+
+The worst hold endpoint is ``u_target_store.rd_data[15]`` (SI, from
+``scan_in[0]``) at FF. Of the 95 output endpoints, ``tgt_tready`` is the
+nearest at +53.7 ps at SS, and ``sums_valid``, R2's miss, has +90.4 ps. The
+worst register clock pin is at 48.4 ps at TT (limit 60), and the static
+drop is 9.9 mV on VDD (1.42%) and 9.65 mV on VSS (1.38%) at 70.4 mW.

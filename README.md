@@ -20,28 +20,25 @@ in `runs/`.
 
 ## Status
 
-The block is not signed off. Run R1, the first whole `make signoff`, ended
-`SIGNOFF OPEN` with gatesim, power, ir and electrical open. Run R2 carried
-their fixes (bus ports kept through synthesis, slew repaired with a 35%
-margin at global route, fill placed after routing, and the ECO stage on the
-routed layout's own extraction). In R2 gatesim, power, electrical and ir
-pass, with a static drop of 1.47% on VDD and 1.37% on VSS. R2 ended
-`SIGNOFF FAIL`: the sums_valid output misses setup by 17.3 ps at SS, 13
-register clock pins on one leaf net are over the 60 ps slew limit at TT
-(worst 65.3 ps), and LVS and DRC failed on router patches that the ECO stage
-dropped. R2b, R2's last stages rebuilt with the ECO stage's extraction in a
-session of its own, passes LVS, DRC and routing. The causes of the other two
-misses are found and fixed in the flow (commit b59986c, `runs/signoff.rst`,
-R2). Run R3, a whole `make signoff` from a clean clone of that commit with
-the release bars, is the closing run, so `signoff/pending` is empty for it.
-At R3's global route `sums_valid` had +36.7 ps at SS and no register clock
-pin was over 55 ps at TT.
+**The block is signed off.** Run R3, a whole `make signoff` from a clean
+clone with an empty build folder, ended `SIGNOFF PASS` (28 checks passed,
+the rest not applicable), with `signoff/pending` empty, and every project
+check in `make signoff` passed. Its layout stages up to detailed route ran at
+commit b59986c and the ECO stage onward at 3d90249, and sign-off ran at
+f51d1e8, which changes no stage input (`runs/signoff.rst`, R3).
+`runs/signoff.csv` is R3's record. The release run with the release bars
+(`make release`) is a run of its own after it, see Release.
 
-The flow also gained, each judged at the clock tree or global route on R2's
-placement: the scan chains stitched again in clock-tree order (hold buffers
-9,719 to 3,855, run C5) and the ring's input stage on a clock branch of its
-own with no slow clock edge inside the tree (run C6). Lanes in the strips
-above the macros (runs P4 and G3) stay off, for the reason in the plan.
+R3 carries the fixes of R1's and R2's misses. R1 ended `SIGNOFF OPEN` on
+gatesim, power, ir and electrical, which bus ports kept through synthesis and
+slew repair with a margin at global route closed in R2. R2 ended `SIGNOFF
+FAIL` on one output path, 13 clock pins over the slew limit, and LVS and DRC.
+The output miss was hidden from the ECO stage, which read the constraints
+before the parasitics, and the slow clock pins hung on one leaf net that the
+tree stage's long-wire threshold missed. Extraction in a session of its own
+keeps the router's patches (R2b). In R3 the ECO stage mended seven hold
+misses of at most 0.5 ps with slower flavours of the same cells, after its
+routed round had stopped in the router.
 
 **The RTL is frozen** at commit 02b93a2. Its synthesis (S3) has 112,598
 cells, 15,968 of them flip-flops, with 15,161 um2 of standard cells and
@@ -55,21 +52,21 @@ report, a review finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 52,000 (planned size corrected to 112,598) | 112,598 at synthesis, 2.2 times the original plan; 107,245 at seven lanes | S3, commit 02b93a2; S4, commit 247a75b |
-| Die | at most 53,168 um2 | 461.16 x 115.29 um, 53,167 um2 | R2 |
-| Throughput | at most 6.3 cycles a pixel | 6.0674 | R1 sign-off, `goals` |
-| Testbench | every sums beat bit-exact | 6 of 6 runs pass; workload also at 7 and 14 lanes | R1 sign-off; `make lanes`, commit cc5d0c9 |
-| Coverage | 90% of lines and branches | 100% and 100%, seven unreachable points excluded | R1 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | R1 sign-off |
-| Gate-level simulation | bench passes on both netlists | passes from every start on both netlists | R2 sign-off |
-| Core clock | 1.0 GHz at SS with OCV | R1: setup +15.5 ps at SS, hold +3.1 ps at FF. R2: one output path (sums_valid) misses setup by 17.3 ps at SS | R1, R2 sign-off |
-| Port-register clock arrival | within 50 ps of clk's mean | 49.8 ps at SS | R1 sign-off |
-| Clock-pin slew | at most 60 ps at TT | R1: 49.4 ps. R2: 13 pins over, worst 65.3 ps | R1, R2 sign-off |
-| Signal slew | Liberty's 320 ps | no pin over at any corner (R1: 83 over at SS) | R2 sign-off |
-| Lane-loop group | own path group | +263.7 ps at SS, +421.3 at TT, +513.5 at FF; 3,452 LVT and 3 RVT cells | R1, `make final-reports` on sign-off's SPEF |
-| SLVT share | at most 28% | 0.05% (63 of 130,628 cells, fill left out); utilization 59.2% | R1, `make final-reports` |
-| Routing | no overflow, no violation | R1: DRC and LVS pass. R2: 0 router violations, DRC and LVS fail on router patches dropped by the ECO stage. R2b: DRC, LVS and routing pass | R1, R2 sign-off; R2b, `--only lvs,drc,routing` |
-| Static IR drop | at most 3% a rail | VDD 1.47% (10.3 mV), VSS 1.37% (9.6 mV), map in `runs/ir_drop.png` | R2 sign-off, commit 822aa98 |
+| Cells | about 52,000 (planned size corrected to 112,598) | 111,895 at synthesis, 2.2 times the original plan (S3: 112,598; 107,245 at seven lanes, S4); 130,516 placed with taps and without fill | R3 sign-off record, commit b59986c; S3 02b93a2; S4 247a75b |
+| Die | at most 53,168 um2 | 461.16 x 115.29 um, 53,167 um2; core 50,696 um2, cells 18,170 um2 | R3 sign-off |
+| Throughput | at most 6.3 cycles a pixel | 6.0674 | R3 sign-off, `goals` |
+| Testbench | every sums beat bit-exact | 9 of 9 runs pass (57 s in all, over the 40 s aim); workload also at 7 and 14 lanes | R3 sign-off, `bench`; `make lanes`, commit cc5d0c9 |
+| Coverage | 90% of lines and branches | 100% and 100%, ten unreachable points excluded with reasons | R3 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (three survivors, each with a proof in `tb/README.rst`) | R3 sign-off |
+| Gate-level simulation | bench passes on both netlists | passes from every start on both netlists | R3 sign-off |
+| Core clock | 1.0 GHz at SS with OCV | func setup +23.1 ps at SS, hold +6.1 ps at SS and +2.7 ps at FF; shift setup +738.8 ps; every output budget met (nearest `tgt_tready` +53.7 ps) | R3 sign-off |
+| Port-register clock arrival | within 50 ps of clk's mean | within the limit on both clocks (own clock report figure below) | R3 sign-off, `clocks` |
+| Clock-pin slew | at most 60 ps at TT | 48.4 ps at TT (`g_lane[7]`), no pin over | R3 sign-off, `clocks` |
+| Signal slew | Liberty's 320 ps | no pin over at any corner | R3 sign-off, `electrical` |
+| Lane-loop group | own path group | +142.9 ps at SS, +328.3 at TT, +434.2 at FF; 2,860 cells, 2,852 LVT, 6 RVT, 1 SLVT | R3, `make final-reports` on sign-off's SPEF |
+| SLVT share | at most 28% | 0.08% (102 of 124,536 cells, fill and taps left out); utilization 58.3% | R3, `make final-reports` |
+| Routing | no overflow, no violation | global route 0 overflow, router 0 violations; DRC (113 of 564 windows), LVS and routing pass | R3 sign-off |
+| Static IR drop | at most 3% a rail | VDD 1.42% (9.9 mV), VSS 1.38% (9.65 mV) at 70.4 mW, map in `runs/ir_drop.png` (`make ir-map`) | R3 sign-off, `ir` |
 
 ## Tools
 
@@ -114,25 +111,58 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 content of its inputs changes. `python3 tests/gen_cases.py` regenerates the
 committed test cases.
 
+## Release
+
+Release 1.0 is to be the layout of run R3 (layout commits b59986c and
+3d90249, sign-off at f51d1e8). Its sign-off run with the release bars
+(`make release`, which compares its figures with R3's record) was started on
+R3's layout after `make signoff` had ended. Its verdict is not in this
+landing, so the block is signed off but not yet released. The hand-off views
+are written from R3's database by `make views VIEW_FROM=<R3 build
+folder>/rgbd_odometry`, and their checks are in `doc/integration.rst`.
+
+| View | File in `build/rgbd_odometry/views/` |
+|---|---|
+| Layout | `rgbd_odometry.gds` |
+| Abstract | `rgbd_odometry.lef` |
+| Netlist | `rgbd_odometry.v` |
+| Constraints, functional and shift mode | `rgbd_odometry.sdc`, `rgbd_odometry_shift.sdc` |
+| Timing models at SS, TT and FF | `rgbd_odometry_ss.lib`, `rgbd_odometry_tt.lib`, `rgbd_odometry_ff.lib` |
+| Parasitics at SS, TT and FF | `rgbd_odometry_ss.spef`, `rgbd_odometry_tt.spef`, `rgbd_odometry_ff.spef` |
+
+To rebuild everything from a clean checkout, run `make signoff`, then
+`make views views-check` and `make release`. On R3 the layout stages took
+about 3 hours 20 minutes in all (detailed route 2 hours 5 minutes at 10
+threads, on its own on the 15-core machine with 44.2 GB at its peak), the
+sign-off run 66 minutes at 14 jobs, the own checks about 15 minutes, and the
+views with their checks about 40 minutes at 2 threads. The known limits are
+listed under Open.
+
 ## Open
 
-- R2's two misses (the sums_valid output path at -17.3 ps at SS and 13
-  clock pins over 60 ps of slew at TT) are fixed in the flow, and R3 is the
-  first whole run with the fixes, the scan reorder (C5) and the tree changes
-  (C6).
-- Detailed routing needs 43.6 GB at its peak and 2.3 to 2.8 hours at 10
-  threads. Fill was not the cause, and the cause has not been found. The
-  router needs the 32 GB swap file on the 47 GB machine.
+- The timing-model check (`make views-check`) fails on R3, as on R1, on the
+  18 `scan_out` arcs, where the models are up to 12.3 ps faster than flat
+  timing. The chains' last flip-flops drive the pins over long wires with no
+  port buffer (`doc/integration.rst`). Every other arc agrees within the
+  allowance.
+- The ECO stage's routed round ran the router over the whole block in R3
+  (47 to 48.5 GB) and stopped on a pin without access (DRT-1231). Small hold
+  misses now go to slower cell flavours first, but a miss that needs new
+  cells would meet the same stop.
+- Detailed routing needs 44.2 GB at its peak at 10 threads (R3, swap not
+  touched, 7,493 s). Fill was not the cause, and the cause has not been
+  found.
 - The lanes in the strips above the macros (P4) relieve the spine but pull
   the ring's input stage away from its pins, which the tree stage's ring
   entry branch needs. They stay off until the input stage is held there.
-- The timing-model check (`make views-check`) fails on R1 on the 18
-  `scan_out` arcs, where the models are up to 12.5 ps faster than flat
-  timing (`doc/integration.rst`).
-- The bench runs took 51 s in their last sign-off run, above the 40 s of
+- DRC ran on the sign-off command's sample of 113 of the 564 windows. The
+  macros are black boxes, so paths, power and drop through them are
+  estimates from the typical-only SRAM model.
+- The bench runs took 57 s in R3's sign-off, above the 40 s of
   `design.json`. Three mutation survivors stand, each with a proof in
   `tb/README.rst`.
-- CI (`.ci/run` on a clean clone with an empty build folder) took 25
-  minutes on commit 8914190, the last flow change of this landing, against
-  an aim of 20. It runs the model tests, sign-off's function checks, the flow through
-  global placement, the early sign-off checks and the floorplan fault check.
+- CI (`.ci/run` on a clean clone with an empty build folder and an empty
+  HOME) took 23 minutes 34 seconds on commit b59986c, the last change of
+  this landing that CI runs, against an aim of 20. It runs the model tests,
+  sign-off's function checks, the flow through global placement, the early
+  sign-off checks and the floorplan fault check.
