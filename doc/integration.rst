@@ -121,32 +121,32 @@ Clocks and resets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the block
 synchronizes everything that crosses between them. The table gives the
-insertion delay of each clock from its pin to the register clock pins on R1,
-as sign-off measured it on the extracted layout (mean over the registers), the
-range of rising edges that the timing models carry in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the latest
-register on a port path against the clock's mean, which sign-off holds to 5%
-of the period on ASAP7. The model range equals the earliest and latest
-arrival at the register and macro clock pins in flat timing (see Model
-against flat timing).
+insertion delay of each clock from its pin to the register clock pins on R3,
+from the own clock report (``make clock-report``) on sign-off's extraction
+(mean over the registers), the range of rising edges that R3's timing models
+carry in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
+the earliest and latest register on a port path against the clock's mean,
+which sign-off holds to 5% of the period on ASAP7.
 
-============  ======  ==============  =================  =====================
-Clock         Corner  Mean insertion  Model range        Latest port register
-============  ======  ==============  =================  =====================
-``clk``       SS      443.7 ps        363.1 - 530.3 ps   +49.8 ps (at most 50)
-``clk``       TT      333.0 ps        276.2 - 397.0 ps   +34.1 ps
-``clk``       FF      270.0 ps        227.4 - 321.3 ps   +25.4 ps
-``ring_clk``  SS      318.1 ps        277.9 - 501.9 ps   +188.0 ps (at most 500)
-``ring_clk``  TT      241.7 ps        212.2 - 382.3 ps   +142.6 ps
-``ring_clk``  FF      198.1 ps        175.1 - 314.2 ps   +116.6 ps
-============  ======  ==============  =================  =====================
+============  ======  ==============  =================  =======================
+Clock         Corner  Mean insertion  Model range        Port registers
+============  ======  ==============  =================  =======================
+``clk``       SS      406.4 ps        315.5 - 466.9 ps   -25.7 to +17.5 ps
+``clk``       TT      305.6 ps        237.8 - 353.2 ps   -15.0 to +14.8 ps
+``clk``       FF      248.4 ps        194.6 - 289.8 ps   -9.7 to +13.7 ps
+``ring_clk``  SS      273.4 ps        247.4 - 343.7 ps   -3.4 to +58.9 ps
+``ring_clk``  TT      211.5 ps        193.9 - 271.1 ps   -8.0 to +45.1 ps
+``ring_clk``  FF      176.8 ps        149.6 - 230.1 ps   -20.7 to +37.3 ps
+============  ======  ==============  =================  =======================
 
-The latest ``clk`` port register is ``g_lane[9].u_lane.active.product_sum[26]``
-at all three corners, with 0.2 ps left at SS, and the latest ``ring_clk`` port
-register is ``u_ring.header_hops[4]``, whose input stage stands at the west
-edge while the ring's tree is rooted in the middle of the block. The eight
-macro clock pins lie between 390.8 and 465.1 ps at SS on the same tree (estimate, because the
-load of a macro clock pin comes from the typical-only SRAM model).
+The latest ``clk`` port register at SS is ``u_band_writer.head[33]`` and the
+earliest ``g_lane[9].u_lane.active.product_carry[27]``, the last flip-flop of
+scan chain 7. The ring's input stage is clocked from a short branch at the
+``ring_clk`` pin, delayed to the ring's mean (within 12.6 ps at SS), and its
+latest port register is ``u_ring.ring_out_data[15]`` on the output side. The
+eight macro clock pins lie between 337.2 and 434.0 ps at SS on the ``clk``
+tree (estimate, because the load of a macro clock pin comes from the
+typical-only SRAM model).
 
 Both resets are asynchronous at the pin and synchronized inside, and each
 clock must run while its reset is held. The interface document (section

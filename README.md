@@ -60,7 +60,7 @@ report, a review finding or a failing test, named in its commit.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (three survivors, each with a proof in `tb/README.rst`) | R3 sign-off |
 | Gate-level simulation | bench passes on both netlists | passes from every start on both netlists | R3 sign-off |
 | Core clock | 1.0 GHz at SS with OCV | func setup +23.1 ps at SS, hold +6.1 ps at SS and +2.7 ps at FF; shift setup +738.8 ps; every output budget met (nearest `tgt_tready` +53.7 ps) | R3 sign-off |
-| Port-register clock arrival | within 50 ps of clk's mean | within the limit on both clocks (own clock report figure below) | R3 sign-off, `clocks` |
+| Port-register clock arrival | within 50 ps of clk's mean | clk: -25.7 to +17.5 ps at SS (worst `g_lane[9]`); ring_clk: -3.4 to +58.9 ps at SS (at most 500) | R3, own clock report on sign-off's SPEF; sign-off `clocks` passes |
 | Clock-pin slew | at most 60 ps at TT | 48.4 ps at TT (`g_lane[7]`), no pin over | R3 sign-off, `clocks` |
 | Signal slew | Liberty's 320 ps | no pin over at any corner | R3 sign-off, `electrical` |
 | Lane-loop group | own path group | +142.9 ps at SS, +328.3 at TT, +434.2 at FF; 2,860 cells, 2,852 LVT, 6 RVT, 1 SLVT | R3, `make final-reports` on sign-off's SPEF |
@@ -149,6 +149,9 @@ listed under Open.
   (47 to 48.5 GB) and stopped on a pin without access (DRT-1231). Small hold
   misses now go to slower cell flavours first, but a miss that needs new
   cells would meet the same stop.
+- One buffer input on the ring_clk trunk (`wire3278/A`, a repair buffer of
+  global route) reads 66.7 ps at TT in the own clock report. No register or
+  macro clock pin is over 60 ps at TT, which is what sign-off limits.
 - Detailed routing needs 44.2 GB at its peak at 10 threads (R3, swap not
   touched, 7,493 s). Fill was not the cause, and the cause has not been
   found.
