@@ -371,3 +371,40 @@ The worst hold endpoint is ``u_target_store.rd_data[15]`` (SI, from
 nearest at +53.7 ps at SS, and ``sums_valid``, R2's miss, has +90.4 ps. The
 worst register clock pin is at 48.4 ps at TT (limit 60), and the static
 drop is 9.9 mV on VDD (1.42%) and 9.65 mV on VSS (1.38%) at 70.4 mW.
+
+Own checks of R3
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ran the project's checks after the sign-off run, and each
+passed::
+
+    PASS  scan_shift
+    PASS  xcheck
+    PASS  vt_and_utilization
+    PASS  clock_tree
+
+The flow's own report on sign-off's SPEF (``make final-reports``):
+
+    ss  setup WNS     23.1 ps  TNS        0.0 ps  hold WNS      5.8 ps
+    ff  setup WNS    264.2 ps  TNS        0.0 ps  hold WNS      3.1 ps
+    ss  lane_loop setup WNS    142.9 ps  hold WNS     29.9 ps  (1568 endpoints), sum to sum    356.7 ps
+    lane_loop cells: 2860  LVT 2852  RVT 6  SLVT 1  other 1
+    cells 124536  LVT 116049  RVT 8385  SLVT 102 (0.1%, cap 28%)
+    utilization 58.3% (cells and taps 18344 um2, macros 11236 um2, core 50696 um2)
+
+Its FF hold (+3.1 ps) reads 0.4 ps above sign-off's +2.7 ps, since the
+report loads the three corners in one session. The lane loops have +328.3 ps
+at TT and +434.2 ps at FF. The clock report puts ``clk``'s port registers
+between -25.7 and +17.5 ps of its mean at SS (at most 50), no register or
+macro clock pin over 60 ps at TT (worst 48.4 ps), and one buffer input on the
+ring_clk trunk, ``wire3278/A``, at 66.7 ps at TT. That buffer was put on the
+trunk by the slew repair of global route, and sign-off does not limit the
+slew inside the tree.
+
+The hand-off views were written from R3's database with ``make views-check
+VIEW_FROM=...`` at commit f51d1e8. The view checks pass and the model check
+fails on the 18 ``scan_out`` arcs only (``doc/integration.rst``).
+
+What went unchecked in R3: DRC ran on 113 of the 564 windows, the macros
+are black boxes with a typical-only timing model, and the corners share one
+set of extraction rules.
