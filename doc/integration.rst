@@ -24,7 +24,8 @@ shape is 0.024 um wide and reaches 0.084 um into the block (``clk`` 0.192 um).
 The table gives where each group of pins lies along its edge, as pin centres
 measured from the south-west corner (x along the north and south edges, y
 along the west and east edges). It was read from R1's abstract and database by
-the view checks (``checks.txt``), which also confirm that the two agree.
+the view checks (``checks.txt``), which also confirm that the two agree, and
+R3's view checks give the same places.
 
 ===========  =============================================  ====  ===============  ===================
 Edge         Ports                                          Pins  Place (um)       Neighbour

@@ -50,6 +50,9 @@ specification planned about 52,000 cells. At seven lanes the RTL still has
 ten lanes stays and the planned size is the measured 112,598. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
+R3's figures come from the layout of commit 3d90249 (stages up to detailed
+route at b59986c), judged by sign-off at commit f51d1e8.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 52,000 (planned size corrected to 112,598) | 111,895 at synthesis, 2.2 times the original plan (S3: 112,598; 107,245 at seven lanes, S4); 130,516 placed with taps and without fill | R3 sign-off record, commit b59986c; S3 02b93a2; S4 247a75b |
