@@ -461,17 +461,13 @@ arcs in place of 36, the two new ones being ``pose_valid`` rise (model
 What was checked and what was not
 ---------------------------------
 
-On R1's database, with the views written at this commit, we ran every step
-of ``make views`` and the flat timing and comparison of ``make views-check`` at
-SS and FF. The TT model in the build was not written again: its content
-stamp hashed only ``func.sdc`` and not the files it sources, so the change to
-the model constraints did not reach it, and it still carries the 4 fF twice.
-The stamp now hashes every constraint file, but the TT model and its flat run
-have not been made again, so ``make views-check`` as a whole was not run to
-its end and no TT figure is given. The fault of ``make views-check-fault`` was run by hand with the
+On R3's database, at commit f51d1e8, we ran ``make views-check`` to its end
+on a clean build folder: every step of ``make views``, the flat timing at SS,
+TT and FF and the comparison, which fails on the ``scan_out`` arcs only. The
+fault of ``make views-check-fault`` was run on R1's views, by hand with the
 target's own commands at SS and FF, because the target waits for a passing
-model check. The other figures are R1's sign-off and own-check figures as
-recorded in the runs, and were read, not run again.
+model check, and was not run on R3's. The sign-off and own-check figures are
+R3's, as recorded in the runs.
 
 - DRC ran on 113 of the die's 564 windows, the sample that the sign-off
   command draws by default, with 0 violations. The other windows were not
@@ -483,15 +479,15 @@ recorded in the runs, and were read, not run again.
   the macros' power is therefore an estimate. No port arc of the models
   starts or ends at a macro (the model check lists any that does).
 - ASAP7 has one set of extraction rules, so the SS, TT and FF parasitics are
-  one extraction (155.69 pF of wire at each corner in sign-off). The corners
-  differ in their cells only. The views' SPEF equals sign-off's extraction of
-  R1 at every corner but for the date line and the escaping of bus brackets
-  (the files were compared after removing both).
+  one extraction. The corners differ in their cells only. On R1 the views'
+  SPEF equalled sign-off's extraction at every corner but for the date line
+  and the escaping of bus brackets (the files were compared after removing
+  both). That comparison was not repeated on R3.
 - The abstract was checked against the database, not tried at a chip top:
   no top-level placement, route or pin access ran with it.
 - The models were checked against flat timing of the same netlist and SPEF
   in the functional mode only. No model exists for the shift mode, and the
   check does not judge the top's own drivers, loads, derates or
   uncertainty.
-- The static drop and the block's share of the chip's budget wait for R2,
-  since R1's power check stopped before the workload simulation.
+- The static drop was computed at one activity, the workload simulation of
+  the testbench, with 3 mW on each macro.
