@@ -408,3 +408,13 @@ fails on the 18 ``scan_out`` arcs only (``doc/integration.rst``).
 What went unchecked in R3: DRC ran on 113 of the 564 windows, the macros
 are black boxes with a typical-only timing model, and the corners share one
 set of extraction rules.
+
+Release run on R3
+~~~~~~~~~~~~~~~~~
+
+``make release`` (``signoff run signoff/rgbd_odometry.toml --release``) ran
+on R3's layout in the same clone after ``make signoff``, and compared its
+figures with R3's record. It took 5,160 s at 14 jobs, with CI sharing the
+machine for its first 25 minutes, and ended::
+
+    SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
