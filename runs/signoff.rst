@@ -414,7 +414,7 @@ Release run on R3
 
 ``make release`` (``signoff run signoff/rgbd_odometry.toml --release``) ran
 on R3's layout in the same clone after ``make signoff``, and compared its
-figures with R3's record. It took 5,160 s at 14 jobs, with CI sharing the
+figures with R3's record. It took 5,295 s at 14 jobs, with CI sharing the
 machine for its first 25 minutes, and ended::
 
     SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

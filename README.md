@@ -120,7 +120,7 @@ Release 1.0 is the layout of run R3 (layout commits b59986c and 3d90249,
 sign-off at f51d1e8, record in `runs/signoff.csv`). Its sign-off run with the
 release bars (`make release`, which compares its figures with R3's record)
 ran on R3's layout after `make signoff` and ended `SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in
-5,160 s at 14 jobs. The hand-off views are written from R3's database by
+5,295 s at 14 jobs. The hand-off views are written from R3's database by
 `make views VIEW_FROM=<R3 build folder>/rgbd_odometry`, and their checks are
 in `doc/integration.rst`.
 
