@@ -79,6 +79,13 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(BUF_CELL)
 
+# insbuf creates its buffers in an order that changes from run to run, and
+# their names follow that order. Named after the wires they drive, and with
+# the design sorted before cells are numbered and written, the netlist
+# repeats exactly.
+yosys rename -wire t:[lindex $::env(BUF_CELL) 0]
+sort
+
 # Name every cell inside its unit, so that the unit's path survives the
 # flattening as a prefix that the floorplan can find
 yosys rename -enumerate
@@ -115,4 +122,5 @@ opt_clean -purge
 check -assert -mapped
 
 tee -o $reports/synth_stat.txt stat {*}$liberty
+sort
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
