@@ -83,7 +83,7 @@ $(BUILD)/5_global_place.odb: $(STAMPS)/global_place.sha
 
 # 6. Repair and detailed placement
 DPL_VARS := SETUP_MARGIN SLVT_CAP
-$(eval $(call stamp,detail_place,$(BUILD)/5_global_place.odb,flow/common.tcl flow/detail_place.tcl $(SDC_FUNC),$(DPL_VARS)))
+$(eval $(call stamp,detail_place,$(BUILD)/5_global_place.odb,flow/common.tcl flow/timing.tcl flow/detail_place.tcl flow/legalize.tcl $(SDC_FUNC),$(DPL_VARS)))
 $(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call start_log,6_detail_place)
 	$(call run,6_detail_place,$(OPENROAD) flow/detail_place.tcl)
@@ -110,8 +110,8 @@ OPENROAD_DRT   := openroad -no_init -no_splash -threads $(DRT_THREADS) -exit
 
 # 8. Clock tree, then setup and hold repair at both corners
 CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_STRAY_DISTANCE CTS_STRAY_BUFFER CTS_GATE_CELL \
-  CTS_ENTRY_REACH CTS_ENTRY_BUFFER CTS_DELAY_BUFFER CTS_MAX_SLEW CTS_WIRE_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN
-$(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/cts.tcl flow/scan_order.tcl $(SDC_FUNC),$(CTS_VARS)))
+  CTS_ENTRY_REACH CTS_ENTRY_LEAD CTS_ENTRY_BUFFER CTS_DELAY_BUFFER CTS_MAX_SLEW CTS_WIRE_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN
+$(eval $(call stamp,cts,$(BUILD)/6_detail_place.odb,flow/common.tcl flow/timing.tcl flow/cts.tcl flow/scan_order.tcl flow/legalize.tcl $(SDC_FUNC),$(CTS_VARS)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call start_log,7_cts)
 	$(call run,7_cts,$(OPENROAD_ROUTE) flow/cts.tcl)
@@ -119,8 +119,7 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 
 # 9. Global route, a repair round on its parasitics, antennas
 GRT_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS GRT_SETUP_MARGIN GRT_REPAIR_ROUNDS \
-  GRT_SLEW_MARGIN GRT_CAP_MARGIN \
-  HOLD_MARGIN
+  GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_HOLD_MARGIN
 $(eval $(call stamp,global_route,$(BUILD)/7_cts.odb,flow/common.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FUNC),$(GRT_VARS)))
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha
 	$(call start_log,8_global_route)
@@ -136,13 +135,13 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 	@grep -E "^detailed route violations" $(LOGS)/9_detail_route.log
 
 # 11. Timing ECO on the routed layout's extraction
-ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SWAP_PASSES GRT_ADJUSTMENTS \
+ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SWAP_PASSES ECO_ROUTE_TRIES ECO_ROUTE_MARGIN GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_VARS)))
+$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/eco_wires.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call start_log,10_eco)
 	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)
-	@grep -E "^(routed|ECO round|after ECO round)" $(LOGS)/10_eco.log
+	@grep -E "^(routed|after ECO round [0-9]+|ECO step|ECO route)" $(LOGS)/10_eco.log
 
 # 12. Fill, final checks and the views: database, DEF, netlist and constraints
 $(eval $(call stamp,finish,$(BUILD)/10_eco.odb,flow/common.tcl flow/finish.tcl $(SDC_FUNC),FILL_CELLS))
@@ -170,6 +169,35 @@ CLOCK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_SPEF_DIR ?=
 clock-report:
 	env CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_REPORT=$(REPORTS)/clock_tree.txt $(OPENROAD_ROUTE) scripts/clock_tree_report.tcl
+
+# Hold slack of the routed layout's worst endpoints against the global
+# route's estimate of the same endpoints, by endpoint class and corner
+HC_COUNT ?= 400
+.PHONY: hold-correlation
+hold-correlation:
+	$(call start_log,hold_routed)
+	$(call run,hold_routed,env HC_DB=$(BUILD)/9_detail_route.odb HC_SPEF=$(BUILD)/9_detail_route.spef HC_PINS= \
+	  HC_COUNT=$(HC_COUNT) HC_OUT=$(REPORTS)/hold_routed $(OPENROAD_ROUTE) scripts/hold_correlation.tcl)
+	python3 scripts/hold_correlation.py $(REPORTS)/hold_estimate $(REPORTS)/hold_routed --pins $(REPORTS)/hold_pins.txt
+	$(call start_log,hold_estimate)
+	$(call run,hold_estimate,env HC_DB=$(BUILD)/8_global_route.odb HC_SPEF= HC_PINS=$(REPORTS)/hold_pins.txt \
+	  HC_COUNT=$(HC_COUNT) HC_OUT=$(REPORTS)/hold_estimate $(OPENROAD_ROUTE) scripts/hold_correlation.tcl)
+	python3 scripts/hold_correlation.py $(REPORTS)/hold_estimate $(REPORTS)/hold_routed | tee $(REPORTS)/hold_correlation.txt
+
+# Digest of each stage's checkpoint, with instances, nets and wires listed
+# by name, for comparing two builds stage by stage
+DIGEST_STAGES ?= 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_eco final
+.PHONY: digests
+digests:
+	@mkdir -p $(REPORTS)/digests $(LOGS)
+	@{ echo "1_synth.v $$(sha256sum < $(BUILD)/1_synth.v | cut -d' ' -f1)"; \
+	  for stage in $(DIGEST_STAGES); do \
+	    env DIGEST_DB=$(BUILD)/$$stage.odb DIGEST_OUT=$(REPORTS)/digests/$$stage.txt \
+	      $(OPENROAD) scripts/checkpoint_digest.tcl > $(LOGS)/digest_$$stage.log 2>&1 \
+	      || { echo "FAIL: no digest of $$stage, see $(LOGS)/digest_$$stage.log" >&2; exit 1; }; \
+	    echo "$$stage.odb $$(sha256sum < $(REPORTS)/digests/$$stage.txt | cut -d' ' -f1)"; \
+	  done; } > $(REPORTS)/digests.txt
+	@cat $(REPORTS)/digests.txt
 
 # Hold buffers traced to their endpoints, and timed without them in both modes
 HOLD_DB ?= $(BUILD)/7_cts.odb

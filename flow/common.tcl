@@ -70,6 +70,20 @@ proc write_checkpoint {name} {
   write_db $::env(BUILD)/$name.odb
 }
 
+# The stage's last legalization and mirroring, in a session of its own
+# (flow/legalize.tcl), which writes the stage's checkpoint
+set flow_dir [file dirname [info script]]
+proc legalize_apart {name corners} {
+  global flow_dir
+  write_checkpoint ${name}_repaired
+  set ::env(LEGALIZE_DB) $::env(BUILD)/${name}_repaired.odb
+  set ::env(LEGALIZE_OUT) $::env(BUILD)/$name.odb
+  set ::env(LEGALIZE_CORNERS) $corners
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $flow_dir/legalize.tcl \
+    >@ stdout 2>@ stderr
+  file delete $::env(BUILD)/${name}_repaired.odb
+}
+
 proc fail {message} {
   puts "FAIL: $message"
   exit 1

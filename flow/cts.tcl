@@ -77,8 +77,13 @@ foreach stray $strays {
 # reset synchronizer stand at the west edge beside the ring_clk pin, at the
 # end of the ring tree's longest branch (+85 ps against the ring's mean at SS
 # on R2). Those sinks are clocked instead from a branch of their own on the
-# pin's net, which gets delay buffers until it reaches the ring's mean
-# arrival at the slow corner, from which the ring's port budgets count.
+# pin's net, which gets delay buffers until it comes within CTS_ENTRY_LEAD
+# of the ring's mean arrival at the slow corner, from which the ring's port
+# budgets count. The branch stays that much early because routing speeds up
+# the ring tree's long wires more than the delay buffers. In run R3 the
+# ring's mean fell 39 ps at SS from the global route's estimate to the
+# extraction and this branch 31 ps, which took 11 to 16 ps of hold from the
+# ring's inputs.
 proc middle_arrival {pin corner} {
   set values {}
   foreach vertex [$pin vertices] {
@@ -168,7 +173,7 @@ set location [list [expr {double($entry_x) / $dbu}] [expr {double($entry_y) / $d
 set offset [entry_offset $entry_pins]
 set step 0.0
 set stages 0
-while {$offset + $step / 2 < 0 && $stages < 20} {
+while {$offset + $step / 2 < -$::env(CTS_ENTRY_LEAD) && $stages < 20} {
   insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin "[$head getName]/A"] -location $location \
     -buffer_name clkbuf_ring_delay_$stages -net_name clknet_ring_delay_$stages
   foreach iterm [[[$head findITerm A] getNet] getITerms] {
@@ -287,20 +292,4 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 # the scan shift paths get their hold buffers here.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
-settle_loose_cells
-detailed_placement
-optimize_mirroring
-if {[catch {check_placement -verbose} error]} {
-  fail "placement is not legal: $error"
-}
-estimate_parasitics -placement
-
-foreach corner {ss ff} {
-  set scene [sta::find_scene $corner]
-  puts [format "%s setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-}
-
-write_checkpoint 7_cts
+legalize_apart 7_cts {ss ff}

@@ -24,14 +24,4 @@ unset_dont_use $slvt
 set_cells_dont_use
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
-settle_loose_cells
-detailed_placement
-optimize_mirroring
-if {[catch {check_placement -verbose} error]} {
-  fail "placement is not legal: $error"
-}
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-
-write_checkpoint 6_detail_place
+legalize_apart 6_detail_place ss

@@ -94,16 +94,19 @@ report_corners "after the electrical repair"
 
 # Repair rounds
 # Paths that the routed wires made slower are repaired, the moved cells
-# legalized, and only their nets routed again. The hold buffers and the
-# legalization of one round can cost a few picoseconds of setup, so
-# rounds repeat while either check fails, up to GRT_REPAIR_ROUNDS.
+# legalized, and only their nets routed again. Hold is repaired to
+# GRT_HOLD_MARGIN, for the step from this estimate to the extraction. The
+# hold buffers and the legalization of one round can cost a few picoseconds
+# of setup, so rounds repeat while either check falls short, up to
+# GRT_REPAIR_ROUNDS.
+set hold_margin [expr {$::env(GRT_HOLD_MARGIN) * 1e-12}]
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   lassign [worst_slacks] setup hold
-  if {$setup >= 0 && $hold >= 0} break
+  if {$setup >= 0 && $hold >= $hold_margin} break
   global_route -start_incremental
   repair_electrical
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
   settle_loose_cells
   detailed_placement
   if {[catch {check_placement -verbose} error]} {

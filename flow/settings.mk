@@ -103,6 +103,7 @@ export CTS_GATE_CELL        := ICGx4_ASAP7_75t_L
 # Ring sinks this close to the ring_clk pin (um) are clocked from a branch of
 # their own, delayed to the ring's mean arrival.
 export CTS_ENTRY_REACH      := 50
+export CTS_ENTRY_LEAD       := 10
 export CTS_ENTRY_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
 # Clock inputs slower than this at SS (ps), on the placement's estimate, get
@@ -125,6 +126,10 @@ export HOLD_MARGIN          := 10
 export MIN_CLOCK_LAYER   := M4
 export GRT_ADJUSTMENTS   := M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.25 M7 0.15
 export GRT_SETUP_MARGIN  := 20
+# Hold is repaired here to this margin (ps). In run R3, of the FF endpoints
+# under 20 ps on this stage's estimate, hold fell by up to 12.0 ps once
+# routed and extracted (1% of them by more than 8.1 ps).
+export GRT_HOLD_MARGIN   := 13
 export GRT_REPAIR_ROUNDS := 3
 # Slew and capacitance are repaired this far under their limits (percent),
 # for the step from estimated to routed wires (see global_route.tcl).
@@ -150,7 +155,12 @@ export ECO_ROUNDS       := 2
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN  := 5
 # Passes of slower cell flavours for hold before a routed round
-export ECO_SWAP_PASSES  := 4
+export ECO_SWAP_PASSES  ?= 4
+# Routes of one round, each after a stop on a pin without access point
+export ECO_ROUTE_TRIES  := 3
+# The routed round's nets are routed in a window this far around their
+# pins and guides (um)
+export ECO_ROUTE_MARGIN := 5
 
 # GDS
 # The kit ships no layout for the SRAM macro, which stays an empty cell.
