@@ -20,38 +20,19 @@ in `runs/`.
 
 ## Status
 
-**The block is signed off.** Run R3, a whole `make signoff` from a clean
-clone with an empty build folder, ended `SIGNOFF PASS` (28 checks passed,
-the rest not applicable), with `signoff/pending` empty, and every project
-check in `make signoff` passed. Its layout stages up to detailed route ran at
-commit b59986c and the ECO stage onward at 3d90249, and sign-off ran at
-f51d1e8, which changes no stage input (`runs/signoff.rst`, R3).
-`runs/signoff.csv` is R3's record, and the release run on R3's layout
-passed too, see Release.
+**Release 1.0 does not rebuild.** It is the layout of run R3, which ended
+`SIGNOFF PASS` with `signoff/pending` empty and every project check passing.
+A `make signoff` of commit 14a2d2a on a clean checkout (run RC1) departed
+from R3 from synthesis on, although no stage input had changed, and stopped
+in the ECO stage on a pin without access point (DRT-1231), with routed hold
+at -8.1 ps at SS and -1.2 ps at FF. So no layout, verdict or own check came
+from it. The causes and their fixes are in `runs/rebuild.rst`. Until a clean
+run at one commit passes, the figures below are R3's, for a layout that the
+current flow does not reproduce exactly.
 
-R3 carries the fixes of R1's and R2's misses. R1 ended `SIGNOFF OPEN` on
-gatesim, power, ir and electrical, which bus ports kept through synthesis and
-slew repair with a margin at global route closed in R2. R2 ended `SIGNOFF
-FAIL` on one output path, 13 clock pins over the slew limit, and LVS and DRC.
-The output miss was hidden from the ECO stage, which read the constraints
-before the parasitics, and the slow clock pins hung on one leaf net that the
-tree stage's long-wire threshold missed. Extraction in a session of its own
-keeps the router's patches (R2b). In R3 the ECO stage mended seven hold
-misses of at most 0.5 ps with slower flavours of the same cells, after its
-routed round had stopped in the router.
-
-**The RTL is frozen** at commit 02b93a2. Its synthesis (S3) has 112,598
-cells, 15,968 of them flip-flops, with 15,161 um2 of standard cells and
-11,236 um2 for the eight macros as the floorplan counts them. At 52%
-utilization that gives a die of 461.16 x 115.29 um (53,167 um2) with a core
-of 456.84 x 110.97 um, which the floorplan now takes as a constant. The
-specification planned about 52,000 cells. At seven lanes the RTL still has
-107,245 (run S4), because the units outside the lanes hold about 87,000, so
-ten lanes stays and the planned size is the measured 112,598. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
-
-R3's figures come from the layout of commit 3d90249 (stages up to detailed
-route at b59986c), judged by sign-off at commit f51d1e8.
+**The RTL is frozen** at commit 02b93a2 (synthesis S3, 112,598 cells), so an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit. The run history is in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,7 +78,7 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make floorplan` | die, macros, regions, pins and taps |
 | `make place` | scan swap, power grid, global placement with scan stitching, repair, detailed placement, timing reports |
 | `make cts`, `make route` | clock tree, scan chains stitched again in tree order, setup and hold repair, then global and detailed route |
-| `make eco` | repair on the routed layout's own extraction, with the touched nets routed again |
+| `make eco` | repair on the routed layout's own extraction, slower cell flavours first, then new cells with only the nets on and over them routed again, each step in a session of its own |
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF, checked against the database (`VIEW_FROM=` another run's folder) |
 | `make views-check` | every arc of the timing models against flat timing of the netlist and its SPEF, by interface and corner |
@@ -107,6 +88,8 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin; density and congestion maps |
 | `make hold-report` | the hold buffers of a database (`HOLD_DB`) traced to their endpoints, by endpoint class, with each endpoint's hold slack without them in both modes |
 | `make power-sources` | the bump feed points that sign-off's drop check uses |
+| `make hold-correlation` | hold slack of the routed layout's worst endpoints against the global route's estimate, by endpoint class and corner |
+| `make digests` | a digest of each stage's checkpoint, with instances, nets and wires listed by name, for comparing two builds |
 | `make ci-flow` | synthesis through global placement, then the floorplan check |
 | `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault`, `make views-check-fault` | show that each check rejects a broken input |
 
@@ -133,8 +116,10 @@ in `doc/integration.rst`.
 | Timing models at SS, TT and FF | `rgbd_odometry_ss.lib`, `rgbd_odometry_tt.lib`, `rgbd_odometry_ff.lib` |
 | Parasitics at SS, TT and FF | `rgbd_odometry_ss.spef`, `rgbd_odometry_tt.spef`, `rgbd_odometry_ff.spef` |
 
-To rebuild everything from a clean checkout, run `make signoff`, then
-`make views views-check` and `make release`. On R3 the layout stages took
+A clean checkout is built and judged by `make signoff`, then `make views
+views-check` and `make release`. That sequence did not reproduce R3 at
+commit 14a2d2a (run RC1, see Status), and it has not yet run at the fixed
+flow. On R3 the layout stages took
 about 3 hours 20 minutes in all (detailed route 2 hours 5 minutes at 10
 threads, on its own on the 15-core machine with 44.2 GB at its peak), the
 sign-off run 66 minutes at 14 jobs, the own checks about 15 minutes, and the
@@ -148,16 +133,17 @@ listed under Open.
   timing. The chains' last flip-flops drive the pins over long wires with no
   port buffer (`doc/integration.rst`). Every other arc agrees within the
   allowance.
-- The ECO stage's routed round ran the router over the whole block in R3
-  (47 to 48.5 GB) and stopped on a pin without access (DRT-1231). Small hold
-  misses now go to slower cell flavours first, but a miss that needs new
-  cells would meet the same stop.
+- The ECO stage's routed round now routes on a copy of the block cut down
+  to a window around its nets, and on R3's routed database it completed in
+  125 s at 4.9 GB with no violation (E2, `runs/rebuild.rst`). It has not yet
+  run inside a whole `make signoff`.
 - One buffer input on the ring_clk trunk (`wire3278/A`, a repair buffer of
   global route) reads 66.7 ps at TT in the own clock report. No register or
   macro clock pin is over 60 ps at TT, which is what sign-off limits.
 - Detailed routing needs 44.2 GB at its peak at 10 threads (R3, swap not
-  touched, 7,493 s). Fill was not the cause, and the cause has not been
-  found.
+  touched, 7,493 s). Fill was not the cause, and neither is the memory
+  allocator (E2). The router's data for the whole block grows through its
+  first iteration, and what holds it has not been found.
 - The lanes in the strips above the macros (P4) relieve the spine but pull
   the ring's input stage away from its pins, which the tree stage's ring
   entry branch needs. They stay off until the input stage is held there.
