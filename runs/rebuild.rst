@@ -161,10 +161,10 @@ non-default rule, gave the same DEF text). A route that still stops with
 DRT-1231 names the pin, and the next try takes out that pin's net too, up
 to ``ECO_ROUTE_TRIES`` tries.
 
-E2: the routed round on R3's routed database
---------------------------------------------
+E1b: the routed round on R3's routed database
+---------------------------------------------
 
-E2 ran the new ECO stage on a copy of R3's ``9_detail_route.odb``, whose
+E1b ran the new ECO stage on a copy of R3's ``9_detail_route.odb``, whose
 hold is -0.5 ps at SS, with the flavour swaps turned off
 (``ECO_SWAP_PASSES=0``), so that the round had to add cells. It ran at 10
 threads while other runs shared the machine::
@@ -178,7 +178,7 @@ threads while other runs shared the machine::
     after ECO round 1: ff setup WNS 263.0 ps  TNS 0.0 ps  hold WNS 3.6 ps
 
 =================================  ====================  ======================
-Routed round                       Before (RC1, R3)      After (E2)
+Routed round                       Before (RC1, R3)      After (E1b)
 =================================  ====================  ======================
 nets routed                        18 (RC1)              17
 router                             whole block           window of 122 x 71 um

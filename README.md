@@ -135,14 +135,14 @@ listed under Open.
   allowance.
 - The ECO stage's routed round now routes on a copy of the block cut down
   to a window around its nets, and on R3's routed database it completed in
-  125 s at 4.9 GB with no violation (E2, `runs/rebuild.rst`). It has not yet
+  125 s at 4.9 GB with no violation (E1b, `runs/rebuild.rst`). It has not yet
   run inside a whole `make signoff`.
 - One buffer input on the ring_clk trunk (`wire3278/A`, a repair buffer of
   global route) reads 66.7 ps at TT in the own clock report. No register or
   macro clock pin is over 60 ps at TT, which is what sign-off limits.
 - Detailed routing needs 44.2 GB at its peak at 10 threads (R3, swap not
   touched, 7,493 s). Fill was not the cause, and neither is the memory
-  allocator (E2). The router's data for the whole block grows through its
+  allocator (E1b). The router's data for the whole block grows through its
   first iteration, and what holds it has not been found.
 - The lanes in the strips above the macros (P4) relieve the spine but pull
   the ring's input stage away from its pins, which the tree stage's ring
