@@ -8,22 +8,22 @@ the same kind with a swap file added. It ended in stage 10 with ``make: ***
 check. Its stages had departed from R3's before routing, although no input
 of stages 1 to 9 changed between b59986c and 14a2d2a:
 
-=============================================  ==================  ==================
-Figure                                         R3                  RC1
-=============================================  ==================  ==================
-synthesis, cells                               112,598             112,598
-tree: ring entry from the ring's mean          +5.3 ps             +7.8 ps
-tree: long clock wires                         29 buffers, 17 nets 36 buffers, 21 nets
-tree: hold buffers                             5,017               4,151
-global route: slew buffers                     577 in 227 nets     538 in 220 nets
-global route after repair, SS setup / hold     +22.1 / +10.7 ps    +21.1 / +11.7 ps
-global route after repair, FF hold             +9.9 ps             +10.0 ps
-detailed route                                 7,493 s, 44.2 GB    4,628 s, 44.2 GB
-routed (OpenRCX), SS setup / hold              +23.1 / -0.5 ps     +16.6 / -8.1 ps
-routed (OpenRCX), FF hold                      +3.4 ps             -1.2 ps
-ECO stage                                      7 flavour swaps     0 swaps kept, then
-                                                                   a routed round
-=============================================  ==================  ==================
+=============================================  ====================  ====================
+Figure                                         R3                    RC1
+=============================================  ====================  ====================
+synthesis, cells                               112,598               112,598
+tree: ring entry from the ring's mean          +5.3 ps               +7.8 ps
+tree: long clock wires                         29 buffers, 17 nets   36 buffers, 21 nets
+tree: hold buffers                             5,017                 4,151
+global route: slew buffers                     577 in 227 nets       538 in 220 nets
+global route after repair, SS setup / hold     +22.1 / +10.7 ps      +21.1 / +11.7 ps
+global route after repair, FF hold             +9.9 ps               +10.0 ps
+detailed route                                 7,493 s, 44.2 GB      4,628 s, 44.2 GB
+routed (OpenRCX), SS setup / hold              +23.1 / -0.5 ps       +16.6 / -8.1 ps
+routed (OpenRCX), FF hold                      +3.4 ps               -1.2 ps
+ECO stage                                      7 flavour swaps       0 swaps kept, then
+                                                                     a routed round
+=============================================  ====================  ====================
 
 RC1's routed round added 9 hold buffers on 18 nets. The router ran pin
 access over the whole block (4 minutes) and two iterations over it (406,
@@ -84,7 +84,11 @@ is keyed by the library paths and gave the same log in both runs.
 ``make digests`` writes, for each stage, a digest of its checkpoint with
 instances, nets, guides and wires listed by name, so that two builds can be
 compared stage by stage where the database files themselves differ in
-internal order.
+internal order. D3 and D4 gave the same digests through the tree stage::
+
+    1_synth.v           b2b5d977340c10aebce963ec168564df29e7ba36c17a278ba56f7a89331a437b
+    6_detail_place.odb  85857cd35c0b2d689c8d89adb99a4d22e38c62447d5fb8d6d544924470275056
+    7_cts.odb           a544a83841ab0494c2c82101967ebd2a066f1f2108e16532ef77c12c75650318
 
 Hold lost from global route to extraction
 -----------------------------------------
