@@ -195,7 +195,16 @@ whole ECO stage                    stopped               916 s, 5.1 GB peak
 =================================  ====================  ======================
 
 The 17th net had no wire in R3's routed database and was routed with the
-others. Before the window, the same round over the whole block with the
+others. E1b's layout was then filled and streamed by the finish and GDS
+scripts of 83c38b4 and judged by sign-off's layout checks alone
+(``signoff run --only routing,drc,lvs``)::
+
+    PASS  lvs          7 of 7 items passed, 526 s
+    PASS  routing      6 of 6 items passed, 1595 s
+    PASS  drc          3 of 3 items passed, 2524 s
+
+DRC ran on the command's sample of 113 of the 564 windows, which was not
+checked to cover the ECO's window. Before the window, the same round over the whole block with the
 over-cell nets taken out reported no violation at 10% and 20% of its first
 iteration, where RC1's had ended it with 406, but it had reached 37 GB at
 20% and was stopped. A try with ``MALLOC_MMAP_THRESHOLD_=131072`` grew the
