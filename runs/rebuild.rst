@@ -90,6 +90,14 @@ internal order. D3 and D4 gave the same digests through the tree stage::
     6_detail_place.odb  85857cd35c0b2d689c8d89adb99a4d22e38c62447d5fb8d6d544924470275056
     7_cts.odb           a544a83841ab0494c2c82101967ebd2a066f1f2108e16532ef77c12c75650318
 
+Two more full builds, of 83c38b4 with legalization and mirroring in their
+own sessions and the ring entry's lead (D5 and D6, side by side with a
+detailed route and a sign-off run on the machine, so that the placement
+and tree stages took 15 and 42 minutes), wrote the same checkpoint files
+byte for byte at every stage through the tree stage. So did T1, a third
+build of the same stage scripts (``7_cts.odb`` sha256 aace662bae13e417...
+in all three).
+
 Hold lost from global route to extraction
 -----------------------------------------
 
