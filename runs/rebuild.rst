@@ -93,7 +93,7 @@ internal order. D3 and D4 gave the same digests through the tree stage::
 Two more full builds, of 83c38b4 with legalization and mirroring in their
 own sessions and the ring entry's lead (D5 and D6, side by side with a
 detailed route and a sign-off run on the machine, so that the placement
-and tree stages took 15 and 42 minutes), wrote the same checkpoint files
+and tree stages took 13 to 15 and 41 to 43 minutes), wrote the same checkpoint files
 byte for byte at every stage through the tree stage. So did T1, a third
 build of the same stage scripts (``7_cts.odb`` sha256 aace662bae13e417...
 in all three).
