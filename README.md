@@ -154,8 +154,8 @@ listed under Open.
   `design.json`. Three mutation survivors stand, each with a proof in
   `tb/README.rst`.
 - CI (`.ci/run` on a clean clone with an empty build folder and an empty
-  HOME) passed in 25 minutes 2 seconds on commit 0df05e6, while the release
-  run shared the machine, against an aim of 20. Later commits of this
-  landing change documents only. It runs the model tests,
-  sign-off's function checks, the flow through global placement, the early
-  sign-off checks and the floorplan fault check.
+  HOME) passed in 26 minutes 48 seconds on commit 335d7b9, while a detailed
+  route, two builds and a sign-off run shared the machine, against an aim of
+  20. Later commits of this landing change documents only. It runs the
+  model tests, sign-off's function checks, the flow through global
+  placement, the early sign-off checks and the floorplan fault check.
