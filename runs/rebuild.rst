@@ -145,6 +145,47 @@ margins, each derived from this table:
 The flavour swaps and the routed round of the ECO stage stay as the
 fallback.
 
+T1: a rebuild through the ECO stage
+-----------------------------------
+
+T1 built the stage scripts of 83c38b4 from synthesis through the ECO stage,
+one stage at a time, with other runs on the machine. Its tree stage put in
+3,720 hold buffers and left the ring's entry branch 14.5 ps early. The global
+route stage ran two repair rounds, which put in 388 hold buffers for the
+13 ps margin::
+
+    after the electrical repair: ss setup WNS -5.0 ps  TNS -39.8 ps  hold WNS 6.6 ps
+    after the electrical repair: ff setup WNS 255.5 ps  TNS 0.0 ps  hold WNS 6.9 ps
+    after repair round 2: ss setup WNS 22.1 ps  TNS 0.0 ps  hold WNS 13.7 ps
+    after repair round 2: ff setup WNS 255.5 ps  TNS 0.0 ps  hold WNS 13.0 ps
+
+Detailed routing ended with no violation in 8,192 s at a peak of 42.1 GB.
+The ECO stage found nothing to repair::
+
+    routed: ss setup WNS 29.0 ps  TNS 0.0 ps  hold WNS 1.8 ps
+    routed: ff setup WNS 264.5 ps  TNS 0.0 ps  hold WNS 3.1 ps
+    routed: 0 slew and capacitance misses
+
+``make hold-correlation`` on T1:
+
+======  ======================  =====  =======  ======  ======  =============  ========
+Corner  Class                   Count  Mean     5%      Worst   Routed worst   Clock
+======  ======================  =====  =======  ======  ======  =============  ========
+SS      register                783    -1.8     -6.0    -18.5   +16.2          -34.9
+SS      port ring_in_data       16     -9.8     -13.1   -13.1   +1.8           -31.6
+SS      port scan_in            1      -18.1    -18.1   -18.1   +33.2          -32.9
+FF      register                747    -1.4     -5.1    -12.5   +3.1           -21.0
+FF      port ring_in_data       9      -16.2    -18.1   -18.1   +16.6          -13.7
+FF      port ref_tdata          21     -2.2     -3.4    -4.6    +10.9          -13.3
+======  ======================  =====  =======  ======  ======  =============  ========
+
+The spread is the same as R3's. The ring's inputs still lose about 10 ps at
+SS, but they started from the 13 ps margin, so the routed hold of the
+whole block is +1.8 ps at SS and +3.1 ps at FF, where RC1 had -8.1 and
+-1.2 ps. That is thin: the ring's inputs are the SS minimum, and in R3
+sign-off's FF hold came out 1.6 ps below OpenRCX's. T1 did not reach the
+finish stage or sign-off.
+
 An ECO route over the whole block
 ---------------------------------
 
