@@ -26,9 +26,12 @@ A `make signoff` of commit 14a2d2a on a clean checkout (run RC1) departed
 from R3 from synthesis on, although no stage input had changed, and stopped
 in the ECO stage on a pin without access point (DRT-1231), with routed hold
 at -8.1 ps at SS and -1.2 ps at FF. So no layout, verdict or own check came
-from it. The causes and their fixes are in `runs/rebuild.rst`. Until a clean
-run at one commit passes, the figures below are R3's, for a layout that the
-current flow does not reproduce exactly.
+from it. The causes and their fixes are in `runs/rebuild.rst`: builds of
+one commit now repeat byte for byte through the tree stage, and a rebuild
+through the ECO stage with the fixes (T1) routed with hold at +1.8 ps at SS
+and +3.1 ps at FF and needed no ECO round. Until a clean run at one commit
+passes sign-off, the figures below are R3's, for a layout that the current
+flow does not reproduce exactly.
 
 **The RTL is frozen** at commit 02b93a2 (synthesis S3, 112,598 cells), so an
 RTL change needs a reason from a report, a review finding or a failing test,
