@@ -184,7 +184,9 @@ SS, but they started from the 13 ps margin, so the routed hold of the
 whole block is +1.8 ps at SS and +3.1 ps at FF, where RC1 had -8.1 and
 -1.2 ps. That is thin: the ring's inputs are the SS minimum, and in R3
 sign-off's FF hold came out 1.6 ps below OpenRCX's. T1 did not reach the
-finish stage or sign-off.
+finish stage or sign-off. Its stage digests are in ``digests_T1.txt``, for
+comparison with the next clean build (the ECO stage changed nothing, so
+``10_eco`` has the digest of ``9_detail_route``).
 
 An ECO route over the whole block
 ---------------------------------
