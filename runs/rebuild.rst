@@ -73,7 +73,7 @@ randomization off, it gave the same result four times. Two full builds of
 88933c4 (D3 and D4) then repeated byte for byte through the tree stage, so
 the step does not always depart. Each placement stage now runs its last
 legalization and mirroring in a session of its own (``flow/legalize.tcl``),
-at a cost of about 20 seconds a stage for reading the checkpoint. Mirroring
+at the cost of reading the checkpoint once more. Mirroring
 takes 1.7% off the wire length, so it stays.
 
 The stage scripts have no loop bounded by time and take no order from a
