@@ -197,9 +197,13 @@ access for every instance and runs its iterations over every tile of the
 block, however few nets it routes, and the stage peaked at 47.7 GB. The
 round destroyed the wires of the nets on new, moved or resized cells only,
 so wires of other nets that crossed the new cells' place on M1 or M2 now
-collided with their pins. Those 406 violations spread rip-up and reroute to
-nets that the round had not touched, and one of them ended on a pin whose
-access points the new neighbours had taken away.
+collided with their pins. These are the likely source of RC1's 406
+violations: with those nets taken out as well, the same whole-block route
+on R3's database (E1b, below) had no violation at 10% and 20% of its first
+iteration. The repair of such violations rips up and reroutes nets that the
+round had not touched, which is how we read the stop on an untouched pin.
+RC1's router log was not at hand, so that last step is inferred, not
+observed.
 
 The stage now runs each step in a session of its own: extraction, a repair
 pass on the extracted timing, the route, and the merge of the new wires
