@@ -60,7 +60,7 @@ The other candidates were checked as follows. With the same netlist (D1's
 ``1_synth.v`` copied into D2's empty build folder), floorplan, scan swap,
 power grid, global placement and detailed placement wrote identical
 checkpoints, byte for byte, at the pinned four threads while other runs
-shared the machine. The tree stage did not: of its 131,000 instances, one
+shared the machine. The tree stage did not: of some 130,000 instances, one
 cell had another orientation, and its log showed why::
 
     D1  [INFO DPL-0020] Mirrored 49152 instances   HPWL after 798885.7 u
