@@ -168,7 +168,28 @@ gds: $(BUILD)/final.gds
 CLOCK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_SPEF_DIR ?=
 clock-report:
+	@mkdir -p $(REPORTS)
 	env CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_REPORT=$(REPORTS)/clock_tree.txt $(OPENROAD_ROUTE) scripts/clock_tree_report.tcl
+
+# The clock report must fail on a tree whose longest buffered net is driven
+# by a BUFx2, and name a load of that net. The cells change and the nets do
+# not, so the copy is timed on the parasitics of the good database.
+CLOCK_FAULT := $(BUILD)/fault/weak_clock_buffer.odb
+CLOCK_FAULT_LOADS := $(BUILD)/fault/weak_clock_loads.txt
+.PHONY: clock-report-fault
+clock-report-fault: $(CLOCK_DB)
+	@mkdir -p $(dir $(CLOCK_FAULT))
+	env CLOCK_DB=$(CLOCK_DB) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_FAULT_LOADS=$(CLOCK_FAULT_LOADS) $(OPENROAD) \
+	  scripts/clock_tree_fault.tcl > $(dir $(CLOCK_FAULT))make_clock_fault.log 2>&1
+	@grep "^weakening" $(dir $(CLOCK_FAULT))make_clock_fault.log
+	@if env CLOCK_DB=$(CLOCK_FAULT) SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_REPORT=$(dir $(CLOCK_FAULT))clock_tree.txt $(OPENROAD_ROUTE) \
+	    scripts/clock_tree_report.tcl > $(dir $(CLOCK_FAULT))clock_check.log 2>&1; then \
+	  echo "clock_tree_report passed a tree with a weak buffer"; exit 1; \
+	elif ! grep -E "^FAIL: [0-9]+ clock tree pins? over 60 ps at tt" $(dir $(CLOCK_FAULT))clock_check.log; then \
+	  tail -n 20 $(dir $(CLOCK_FAULT))clock_check.log; echo "clock_tree_report failed without counting pins over 60 ps"; exit 1; \
+	elif ! grep -E "^ +[0-9.]+ " $(dir $(CLOCK_FAULT))clock_tree.txt | awk '{print $$2}' | grep -qxFf $(CLOCK_FAULT_LOADS); then \
+	  echo "clock_tree_report failed, but on no load of the weak buffer"; exit 1; \
+	else echo "clock_tree_report rejected the weak buffer, as it must"; fi
 
 # Hold slack of the routed layout's worst endpoints against the global
 # route's estimate of the same endpoints, by endpoint class and corner

@@ -243,53 +243,111 @@ foreach name [lsort [array names macro_times]] {
 # Slew
 # The worst rising slew at register clock pins, at macro clock pins and at
 # every input on a clock net (tree buffers and clock gates too), at each
-# corner, with the number of register clock pins over 60 ps, the
-# specification's limit at the typical corner on this kit.
+# corner, with the number of pins over 60 ps, the specification's limit at
+# the typical corner on this kit. A pin over it at tt fails the report.
+set limit 60.0
 set network {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend network [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend network [list $name [sta::find_pin $name]]
     }
   }
 }
-proc slews {pins scene} {
+
+# A pin that the timer has no vertex for, or that no clock reaches, has no
+# slew, so it is listed rather than passed.
+proc clocked {pin corner} {
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      if {[regexp {^\S+ (\S+) \S+ \S+ [\^v] \(clock} [[$paths next] tag] -> found] && $found eq $corner} {
+        $paths finish
+        return 1
+      }
+    }
+    $paths finish
+  }
+  return 0
+}
+proc slews {pins corner} {
+  set scene [sta::find_scene $corner]
   set found {}
-  foreach pin $pins {
-    foreach vertex [$pin vertices] {
-      set slew [sta::time_ui_sta [$vertex slew_scenes_string rise [list $scene] max false 6]]
-      lappend found [list [expr {$slew * 1e12}] [get_full_name $pin]]
+  set missing {}
+  foreach item $pins {
+    lassign $item name pin
+    set worst ""
+    if {$pin ne "NULL" && [clocked $pin $corner]} {
+      foreach vertex [$pin vertices] {
+        set text [$vertex slew_scenes_string rise [list $scene] max false 6]
+        if {[string is double -strict $text]} {
+          set slew [expr {[sta::time_ui_sta $text] * 1e12}]
+          if {$worst eq "" || $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+    }
+    if {$worst eq ""} {
+      lappend missing $name
+    } else {
+      lappend found [list $worst $name]
     }
   }
-  return [lsort -real -decreasing -index 0 $found]
+  return [list [lsort -real -decreasing -index 0 $found] $missing]
 }
+
 set pins(register) {}
 set pins(macro) {}
 foreach {pin kind} $sinks {
-  lappend pins($kind) $pin
+  lappend pins($kind) [list [get_full_name $pin] $pin]
 }
 set pins(network) $network
 note "\nWorst rising clock slew (ps)"
+set late [dict create]
+set unknown [dict create]
 foreach corner $corners {
-  set scene [sta::find_scene $corner]
   foreach kind {register macro network} {
-    set sorted [slews $pins($kind) $scene]
+    lassign [slews $pins($kind) $corner] sorted missing
     set over 0
     foreach item $sorted {
-      if {[lindex $item 0] > 60.0} {
+      if {[lindex $item 0] > $limit} {
         incr over
       }
     }
-    lassign [lindex $sorted 0] worst where
-    note [format "%-3s %-8s pins %6d  worst %6.1f at %s  over 60 ps: %d" $corner $kind \
-      [llength $sorted] $worst $where $over]
+    set line [format "%-3s %-8s pins %6d" $corner $kind [llength $pins($kind)]]
+    if {[llength $sorted]} {
+      append line [format "  worst %6.1f at %s" {*}[lindex $sorted 0]]
+    }
+    note [format "%s  over %.0f ps: %d  no slew: %d" $line $limit $over [llength $missing]]
     if {$corner eq "tt"} {
-      foreach item [lrange $sorted 0 [expr {min($over, 10) - 1}]] {
+      foreach item [lrange $sorted 0 [expr {$over - 1}]] {
         note [format "      %6.1f %s" {*}$item]
+        dict set late [lindex $item 1] [lindex $item 0]
+      }
+      foreach name $missing {
+        note [format "      %6s %s" none $name]
+        dict set unknown $name 1
       }
     }
   }
 }
 
 close $out
+
+# Verdict at tt
+set problems {}
+if {[dict size $late]} {
+  lassign [lsort -real -decreasing -index 1 -stride 2 $late] where slew
+  lappend problems [format "%d clock tree %s over %.0f ps at tt, worst %.1f ps at %s" [dict size $late] \
+    [expr {[dict size $late] == 1 ? "pin" : "pins"}] $limit $slew $where]
+}
+if {[dict size $unknown]} {
+  lappend problems [format "%d clock tree %s without a slew at tt, first %s" [dict size $unknown] \
+    [expr {[dict size $unknown] == 1 ? "pin" : "pins"}] [lindex [dict keys $unknown] 0]]
+}
+if {[llength $problems]} {
+  fail [join $problems ", and "]
+}
