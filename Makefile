@@ -387,6 +387,7 @@ lanes:
 	done; \
 	exit $$failed
 
+include eco/eco1.mk
 include flow/signoff.mk
 include flow/views.mk
 
