@@ -4,10 +4,10 @@ Integration notes
 ``rgbd_odometry`` is delivered as a hard macro for the chip top. It abuts the
 depth ISP on its south edge and the pose solver on its north edge, and it sits
 on the register ring between its west and east neighbours. The figures below
-come from run R3 (layout at commit 3d90249, see the runs table), the closing
-run, where a section names R3. Sections that name R1 (layout at commit
-2291d72) keep that run's figures, which R3 has not replaced yet. Every figure
-taken from a database is made again by ``make views views-check`` on it.
+come from run R4 (release 1.0.1, a clean rebuild of commit e028a1e), where a
+section names R4. Sections that name R1 (layout at commit 2291d72) keep that
+run's figures, which R4 has not replaced yet. Every figure taken from a
+database is made again by ``make views views-check`` on it.
 
 The block's sign-off state is given in the README, and any open item is
 listed in ``signoff/pending``.
@@ -25,7 +25,7 @@ The table gives where each group of pins lies along its edge, as pin centres
 measured from the south-west corner (x along the north and south edges, y
 along the west and east edges). It was read from R1's abstract and database by
 the view checks (``checks.txt``), which also confirm that the two agree, and
-R3's view checks give the same places.
+R4's view checks give the same places.
 
 ===========  =============================================  ====  ===============  ===================
 Edge         Ports                                          Pins  Place (um)       Neighbour
@@ -78,14 +78,15 @@ SRAM model and an assumed activity).
 
 The specification's 3% a rail covers the block's own grid, from its pads to
 the cell rails. The drop in the bumps, the package and the chip's wiring
-above the pads adds to it, so the chip's budget must hold both. In run R3's
+above the pads adds to it, so the chip's budget must hold both. In run R4's
 sign-off, at 70.4 mW from the workload simulation and 3 mW a macro, the
-block's own worst static drop is 9.9 mV on VDD (1.42% of 0.70 V) and 9.65 mV
-on VSS (1.38%), in the spine's south half (``runs/ir_drop.png``). If the chip
-keeps 3% for the whole path, that leaves 1.58% of VDD and 1.62% of VSS for
-the bumps, the package and the wiring above the pads. The figures are
-estimates, since the macros' power is the 3 mW that the sign-off
-configuration gives them. R2 read 1.47% and 1.37%.
+block's own worst static drop is 9.99 mV on VDD (1.43% of 0.70 V) and
+9.65 mV on VSS (1.38%), in the spine's south half (map in
+``runs/ir_drop.png``). If the chip keeps 3% for the whole path,
+that leaves 1.57% of VDD and 1.62% of VSS for the bumps, the package and the
+wiring above the pads. The figures are estimates, since the macros' power is
+the 3 mW that the sign-off configuration gives them. R3 read 1.42% and
+1.38%.
 
 Timing budgets
 --------------
@@ -122,9 +123,9 @@ Clocks and resets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the block
 synchronizes everything that crosses between them. The table gives the
-insertion delay of each clock from its pin to the register clock pins on R3,
+insertion delay of each clock from its pin to the register clock pins on R4,
 from the own clock report (``make clock-report``) on sign-off's extraction
-(mean over the registers), the range of rising edges that R3's timing models
+(mean over the registers), the range of rising edges that R4's timing models
 carry in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 the earliest and latest register on a port path against the clock's mean,
 which sign-off holds to 5% of the period on ASAP7.
@@ -132,20 +133,24 @@ which sign-off holds to 5% of the period on ASAP7.
 ============  ======  ==============  =================  =======================
 Clock         Corner  Mean insertion  Model range        Port registers
 ============  ======  ==============  =================  =======================
-``clk``       SS      406.4 ps        315.5 - 466.9 ps   -25.7 to +17.5 ps
-``clk``       TT      305.6 ps        237.8 - 353.2 ps   -15.0 to +14.8 ps
-``clk``       FF      248.4 ps        194.6 - 289.8 ps   -9.7 to +13.7 ps
-``ring_clk``  SS      273.4 ps        247.4 - 343.7 ps   -3.4 to +58.9 ps
-``ring_clk``  TT      211.5 ps        193.9 - 271.1 ps   -8.0 to +45.1 ps
-``ring_clk``  FF      176.8 ps        149.6 - 230.1 ps   -20.7 to +37.3 ps
+``clk``       SS      342.0 ps        251.1 - 388.4 ps   -34.0 to +12.1 ps
+``clk``       TT      257.6 ps        192.6 - 295.1 ps   -24.5 to +9.8 ps
+``clk``       FF      209.8 ps        159.5 - 241.7 ps   -19.5 to +8.7 ps
+``ring_clk``  SS      272.0 ps        228.4 - 306.2 ps   -12.9 to +50.0 ps
+``ring_clk``  TT      210.3 ps        173.2 - 240.0 ps   -19.9 to +38.1 ps
+``ring_clk``  FF      175.6 ps        135.4 - 202.1 ps   -29.7 to +31.4 ps
 ============  ======  ==============  =================  =======================
 
-The latest ``clk`` port register at SS is ``u_band_writer.head[33]`` and the
-earliest ``g_lane[9].u_lane.active.product_carry[27]``, the last flip-flop of
-scan chain 7. The ring's input stage is clocked from a short branch at the
-``ring_clk`` pin, delayed to the ring's mean (within 12.6 ps at SS), and its
-latest port register is ``u_ring.ring_out_data[15]`` on the output side. The
-eight macro clock pins lie between 337.2 and 434.0 ps at SS on the ``clk``
+The earliest ``clk`` port register at SS is
+``g_lane[5].u_lane.active.operand_plain[5]``, the first flip-flop of scan
+chain 7. The own report names only the register farthest from the mean, so the
+latest one (+12.1 ps at SS) is not named for R4. The ring's input stage is
+clocked from a short branch at the ``ring_clk`` pin, which the tree stage
+leaves about 10 ps ahead of the ring's mean at SS, because routing speeds up
+the ring tree's long wires more than that branch. The ``ring_clk`` registers
+on input paths lie between 6.1 ps before and 19.4 ps after the mean at SS, and
+the latest port register is ``u_ring.ring_out_data[0]`` on the output side.
+The eight macro clock pins lie between 329.3 and 345.6 ps at SS on the ``clk``
 tree (estimate, because the load of a macro clock pin comes from the
 typical-only SRAM model).
 
@@ -218,9 +223,9 @@ Hand-off views
 ``make views`` writes the views for the chip top from a routed database and
 its GDS into ``build/rgbd_odometry/views/``. ``VIEW_FROM`` names the folder
 that holds the database (``final.odb``, ``final.gds``, ``final.sdc``), by
-default the build's own, and that folder is only read. For R3:
+default the build's own, and that folder is only read. For R4:
 
-    make views-check VIEW_FROM=<R3 build folder>/rgbd_odometry THREADS=2
+    make views-check VIEW_FROM=<R4 build folder>/rgbd_odometry THREADS=2
 
 Every view that carries timing is written for the functional mode. The models
 and the parasitics come from the layout extracted with the platform's rules,
@@ -305,10 +310,11 @@ The timing models need some care at the top:
   the streams, 362 ps on the solver ports and 574 ps on the ring outputs.
 - The clock-to-output tables are indexed by the total load on the pin, and
   the model gives each output pin the capacitance of the block's own wire
-  from its driver to the pin, up to 17.2 fF on ``sums_data`` and 31.1 fF on ``scan_out`` at SS. A timer at the top must
-  count that pin capacitance into the net's load, as OpenSTA does for the
-  pins of a Liberty cell, or it reads the tables too fast by the delay of
-  that wire's capacitance (about 45 ps at SS for 17 fF).
+  from its driver to the pin, up to 17.1 fF on ``sums_data`` and 34.7 fF on
+  ``scan_out`` at SS. A timer at the top must count that pin capacitance
+  into the net's load, as OpenSTA does for the pins of a Liberty cell, or it
+  reads the tables too fast by the delay of that wire's capacitance (about
+  45 ps at SS for 17 fF).
 - ``scan_en`` and ``scan_mode`` have no arcs, since the functional mode holds
   them by case analysis. The shift mode is timed flat, from the netlist, the
   SPEF and ``rgbd_odometry_shift.sdc``.
@@ -385,44 +391,45 @@ latest arrival). The output spread is the model's clock-to-output less the
 shortest path to the same output with the early derate, which is how
 optimistic a hold check against the model can be.
 
-R3's result, from ``flow/views_timing.tcl`` on the views that ``make
-views-check`` wrote at commit f51d1e8 from R3's final database, at all three
-corners. Each cell is the worst difference, model less flat, in ps, with its
-port. Setup, hold and the clock tree agree to 0.0 ps at every corner.
+R4's result, from ``flow/views_timing.tcl`` on the views that ``make views
+views-check`` wrote with the scripts of commit e028a1e from R4's final
+database, at all three corners. Each cell is the worst difference, model less
+flat, in ps, with its port. Setup, hold and the clock tree agree to 0.0 ps at
+every corner.
 
-========  ======  =====  ==========================  =======  =====  ==================
-Group     Corner  Arcs   Clock to output             Allowed  OCV    Output spread
-========  ======  =====  ==========================  =======  =====  ==================
-streams   SS      604    -0.5 (``tgt_tready``)       11.6     +46.3  +376.9
-solver    SS      402    -2.7 (``sums_data[21]``)    12.0     +42.2  +333.1
-ring      SS      102    -1.7 (``ring_out_data[0]``) 11.7     +43.9  +391.7
-resets    SS      2      .                           .        .      .
-scan      SS      54     -12.0 (``scan_out[2]``)     3.1      +36.2  +50.6
-streams   TT      604    -0.5 (``tgt_tready``)       8.0      +34.7  +283.6
-solver    TT      402    -3.1 (``sums_data[6]``)     8.1      +32.4  +267.2
-ring      TT      102    -1.5 (``ring_out_data[0]``) 8.1      +31.2  +261.1
-resets    TT      2      .                           .        .      .
-scan      TT      54     -12.2 (``scan_out[2]``)     2.3      +27.6  +34.8
-streams   FF      604    -0.5 (``tgt_tready``)       5.9      +28.2  +234.1
-solver    FF      402    -3.6 (``sums_data[6]``)     6.0      +26.7  +226.1
-ring      FF      102    -1.4 (``ring_out_data[0]``) 6.0      +23.9  +184.0
-resets    FF      2      .                           .        .      .
-scan      FF      54     -12.3 (``scan_out[2]``)     2.0      +22.8  +25.7
-========  ======  =====  ==========================  =======  =====  ==================
+========  ======  =====  ============================  =======  =====  ==================
+Group     Corner  Arcs   Clock to output               Allowed  OCV    Output spread
+========  ======  =====  ============================  =======  =====  ==================
+streams   SS      604    -0.5 (``ref_tready``)         11.4     +44.1  +402.6
+solver    SS      402    -2.2 (``sums_data[14]``)      12.0     +38.3  +299.6
+ring      SS      102    -1.2 (``ring_out_data[15]``)  11.8     +44.2  +375.2
+resets    SS      2      .                             .        .      .
+scan      SS      54     -12.0 (``scan_out[3]``)       3.1      +32.7  +47.0
+streams   TT      604    -0.5 (``ref_tready``)         7.8      +33.1  +305.5
+solver    TT      402    -2.9 (``sums_data[13]``)      8.1      +29.7  +248.3
+ring      TT      102    -1.1 (``ring_out_data[15]``)  8.1      +31.7  +255.0
+resets    TT      2      .                             .        .      .
+scan      TT      54     -12.2 (``scan_out[3]``)       2.3      +25.1  +31.3
+streams   FF      604    -0.5 (``ref_tready``)         5.8      +27.0  +252.7
+solver    FF      402    -3.4 (``sums_data[14]``)      6.0      +24.7  +217.0
+ring      FF      102    -1.0 (``ring_out_data[15]``)  6.0      +24.4  +182.7
+resets    FF      2      .                             .        .      .
+scan      FF      54     -12.3 (``scan_out[3]``)       2.0      +20.8  +22.4
+========  ======  =====  ============================  =======  =====  ==================
 
-The check fails on R3, as it did on R1 and R2b: all 18 ``scan_out`` arcs at
-each corner are faster in the model than in flat timing, by 5.8 to 12.0 ps at
-SS, 6.3 to 12.2 ps at TT and 6.5 to 12.3 ps at FF, against allowances of 2 to
-3 ps. Each chain's last flip-flop drives its ``scan_out`` pin directly,
-over the longest wires of the block (17 to 31 fF from the flip-flop to the
-east edge on R1), because the scan stitching connects the port to the last
-flip-flop's output and removes the port's buffer. The flat timer delays the
-4 fF at the far end of that wire by the wire's resistance, which the model's
-table cannot carry. It stays a listed miss: a top that times ``scan_out`` in
-the functional mode from the models must add 13 ps, and the shift mode is
-timed flat anyway. A buffer at each ``scan_out`` pin would remove the wire
-after the last cell, and has not been tried. The functional outputs agree
-within 3.6 ps.
+The check fails on R4, as it did on R1, R2b and R3: all 18 ``scan_out`` arcs at
+each corner are faster in the model than in flat timing, by 6.0 to 12.0 ps at
+SS, 6.4 to 12.2 ps at TT and 6.6 to 12.3 ps at FF, against allowances of 1.7 to
+3.1 ps. Each chain ends in a buffer that the global route's slew repair put
+in (a ``BUFx16f`` or ``BUFx24``), and that buffer drives its ``scan_out`` pin
+over the longest wires of the block (12 to 35 fF on R4), because the scan
+stitching connects the port to the last flip-flop's output and removes the
+port's buffer. The flat timer delays the 4 fF at the far end of that wire by
+the wire's resistance, which the model's table cannot carry. It stays a
+listed miss of release 1.0.1: a top that times ``scan_out`` in the
+functional mode from the models must add 13 ps, and the shift mode is timed
+flat anyway. Release 1.1 puts a buffer at each ``scan_out`` pin (ECO 1,
+``runs/eco1.rst``). The functional outputs agree within 3.4 ps.
 
 The first views of R1 were written from constraints that kept
 ``set_load``. Their clock-to-output tables then carried the 4 fF twice, because
@@ -461,13 +468,13 @@ arcs in place of 36, the two new ones being ``pose_valid`` rise (model
 What was checked and what was not
 ---------------------------------
 
-On R3's database, at commit f51d1e8, we ran ``make views-check`` to its end
-on a clean build folder: every step of ``make views``, the flat timing at SS,
+On R4's database, with the scripts of commit e028a1e, we ran ``make views
+views-check`` to its end: every step of ``make views``, the flat timing at SS,
 TT and FF and the comparison, which fails on the ``scan_out`` arcs only. The
 fault of ``make views-check-fault`` was run on R1's views, by hand with the
 target's own commands at SS and FF, because the target waits for a passing
-model check, and was not run on R3's. The sign-off and own-check figures are
-R3's, as recorded in the runs.
+model check, and was not run on R3's or R4's. The sign-off and own-check
+figures are R4's.
 
 - DRC ran on 113 of the die's 564 windows, the sample that the sign-off
   command draws by default, with 0 violations. The other windows were not
@@ -482,7 +489,7 @@ R3's, as recorded in the runs.
   one extraction. The corners differ in their cells only. On R1 the views'
   SPEF equalled sign-off's extraction at every corner but for the date line
   and the escaping of bus brackets (the files were compared after removing
-  both). That comparison was not repeated on R3.
+  both). That comparison was not repeated on R3 or R4.
 - The abstract was checked against the database, not tried at a chip top:
   no top-level placement, route or pin access ran with it.
 - The models were checked against flat timing of the same netlist and SPEF

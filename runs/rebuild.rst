@@ -267,3 +267,68 @@ same way (16.2 GB at 10%, against 16.3 GB without it), so the memory is the
 router's own data for the whole block rather than the allocator's. A try
 with ``MALLOC_ARENA_MAX=2`` was so slow in pin access that it was stopped
 before its first iteration.
+
+R4: the clean rebuild, release 1.0.1
+------------------------------------
+
+R4 is one ``make signoff`` of commit e028a1e on a fresh clone of main with an
+empty build folder, started at 19:02 and left alone apart from the reading
+of its logs. It shared the machine with the ECO 1 trials (E2a, E2b in
+``eco1.rst``), the views of its own layout and its stage digests, so its
+times are upper bounds. It ended ``SIGNOFF PASS rgbd_odometry: 28 passed``
+and every own check passed, which makes its layout release 1.0.1.
+
+Its stages repeated T1 exactly. ``make digests`` on R4 gave T1's digest for
+every checkpoint from the floorplan through the ECO stage
+(``digests_R4.txt`` against ``digests_T1.txt``), and the finish stage run
+on T1's ECO checkpoint wrote a ``final.def`` equal to R4's byte for byte.
+So T1's hold correlation holds for R4 as it stands, and it was not run
+again.
+
+=============================================  ====================  ====================  ====================
+Figure                                         R3                    RC1                   R4
+=============================================  ====================  ====================  ====================
+synthesis, cells                               112,598               112,598               112,598
+detailed place, SS setup WNS / HPWL            .                     +3.58 ps / 748,351 um +3.5 ps / 757,142 um
+tree: ring entry from the ring's mean          +5.3 ps               +7.8 ps               -14.5 ps
+tree: long clock wires                         29 buffers, 17 nets   36 buffers, 21 nets   39 buffers, 20 nets
+tree: hold buffers                             5,017                 4,151                 3,720
+global route: slew buffers                     577 in 227 nets       538 in 220 nets       617 in 249 nets
+global route: hold buffers                     .                     .                     388
+global route after repair, SS setup / hold     +22.1 / +10.7 ps      +21.1 / +11.7 ps      +22.1 / +13.7 ps
+global route after repair, FF hold             +9.9 ps               +10.0 ps              +13.0 ps
+detailed route                                 7,493 s, 44.2 GB      4,628 s, 44.2 GB      6,816 s, 42.3 GB
+routed (OpenRCX), SS setup / hold              +23.1 / -0.5 ps       +16.6 / -8.1 ps       +29.0 / +1.8 ps
+routed (OpenRCX), FF hold                      +3.4 ps               -1.2 ps               +3.1 ps
+ECO stage                                      7 flavour swaps       stopped, DRT-1231     nothing to repair
+sign-off, SS setup / hold, FF hold             +23.1 / +6.1, +2.7    .                     +29.0 / +0.29, +3.1
+=============================================  ====================  ====================  ====================
+
+The tree stage's entry branch now leads by ``CTS_ENTRY_LEAD`` (10 ps), so
+R4's -14.5 ps is by design. Sign-off's worst hold is +0.29 ps at SS, from
+``ring_in_data[2]`` to ``u_ring.header_forward[2]``, where OpenRCX read
++1.8 ps. That is the ring's input stage again, and it is thin: a rebuild
+that differed in any stage could miss it. ECO 1 on this layout moves the
+ring_clk trunk buffer that sets the input stage's timing, and its trial E2b
+read +3.7 ps there on OpenRCX.
+
+Stage times of R4 (``logs/*.log``), with the sign-off run and own checks
+(``make signoff``) and the release run (``make release``) on the same
+layout:
+
+=====================  ==========  ===========
+Stage                  Time        Peak memory
+=====================  ==========  ===========
+synthesis              239 s       0.5 GB
+floorplan, scan, grid  230 s       1.9 GB
+global placement       146 s       1.3 GB
+detailed placement     173 s       1.3 GB
+clock tree             1,005 s     2.7 GB
+global route           1,591 s     4.1 GB
+detailed route         6,816 s     42.3 GB
+ECO stage              291 s       3.4 GB
+finish and GDS         456 s       5.0 GB
+sign-off run           3,532 s     .
+own checks             1,720 s     .
+release run            4,001 s     .
+=====================  ==========  ===========

@@ -418,3 +418,64 @@ figures with R3's record. It took 5,295 s at 14 jobs, with CI sharing the
 machine for its first 25 minutes, and ended::
 
     SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+R4: release 1.0.1
+-----------------
+
+R4 is ``make signoff`` in a fresh clone of commit e028a1e with an empty
+``build/``. Its stages and their figures are in ``rebuild.rst``. The sign-off
+run took 3,532 s at 14 jobs, with ECO 1's trials and the views sharing the
+machine, and ended::
+
+    PASS  slack        42 of 42 items passed, 1478 s
+    PASS  clocks       16 of 16 items passed, 2369 s
+    PASS  ir           2 of 2 items passed, 2861 s
+    PASS  routing      6 of 6 items passed, 3532 s
+    SIGNOFF PASS rgbd_odometry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+'record' wrote R4's figures to ``signoff.csv`` in place of R3's.
+
+=====================================  ==========================================================
+Item                                   R4
+=====================================  ==========================================================
+setup, func, SS                        +29.0 ps, ``u_sequencer.sums_lane[1]`` to ``sums_data[36]``
+output setup, func, SS                 +35.6 ps, ``tgt_tready``
+hold, func, SS                         +0.29 ps, ``ring_in_data[2]`` to ``u_ring.header_forward[2]``
+hold, func, TT and FF                  +9.4 ps and +3.1 ps, on a scan input of ``u_jacobian``
+setup, shift, SS                       +751.2 ps
+clock pin slew at TT                   39.7 ps, 0 of 15,790 pins over 60 ps
+port registers against clk's mean      -34.0 ps at SS (at most 50)
+slew and capacitance                   0 pins over (worst 252.2 ps, 11.7 fF)
+drop, VDD and VSS                      1.43% and 1.38% at 70.4 mW
+cells, area, utilization               123,532 placed, 18,094 um2, 58.2%
+=====================================  ==========================================================
+
+The own checks passed: the scan shift through every chain, the four-state
+check after reset, the Vt mix and utilization (SLVT 104 of 123,532 cells,
+lane loops +140.2 ps at SS), and the clock report of e028a1e, which listed
+``wire3264/A`` at 66.8 ps at TT without failing on it. The report of
+``make final-reports`` reads -3.2 ps of hold at SS on sign-off's SPEF,
+against sign-off's +0.29 ps, where on R3 the two agreed within 0.3 ps.
+``flow/report.tcl`` reads the constraints before the SPEF, so the port
+delays that the constraints derive from the clock's arrival come from
+estimated wires. ECO 1's report, which reads them after the SPEF, gives
++1.8 ps on OpenRCX's extraction of the same layout. That is the likely
+cause, and it has not been tested.
+
+The views were written from R4's database with the view scripts of e028a1e,
+unchanged since. The view checks pass, and the model check fails on the 54
+``scan_out`` arcs only, worst 12.3 ps at FF on ``scan_out[3]``
+(``doc/integration.rst``).
+
+Release run on R4
+~~~~~~~~~~~~~~~~~
+
+``make release`` ran on R4's layout in the same clone after ``make signoff``
+and compared its figures with R4's record. It took 4,001 s at 14 jobs, with
+CI, the ECO's views and a sign-off run of ECO 1's trial sharing the machine,
+and ended::
+
+    PASS  routing      6 of 6 items passed, 3977 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
