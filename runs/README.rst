@@ -56,7 +56,8 @@ figures in that stage and the router's DRC count. R4 is the clean rebuild of
 e028a1e that became release 1.0.1, with sign-off's figures (cells as placed
 with taps and without fill, DRC on the command's sample of windows). E2b is
 ECO 1 of 7ccd5b1 on R4's final database, with OpenRCX's figures after the
-change and the router's count in its windows. C3 and G2 start from P2's placement,
+change and the router's count in its windows, where sign-off's routing
+check later found 18 spacing violations (``eco1.rst``). C3 and G2 start from P2's placement,
 C4 from P3's. R1's figures are sign-off's on the extracted layout
 (``signoff.rst``), with cells and area as placed with taps and without fill, and the DRC
 count of the kit's deck, on the command's sample of windows. Timing before C3 is with ideal

@@ -34,8 +34,8 @@ which is thin.
 pins and mends the ring_clk trunk's slow pin on 1.0.1's final database, and
 `make signoff` now runs it and judges its layout with
 `signoff/rgbd_odometry_eco1.toml`. Its trial on R4's database (E2b,
-`runs/eco1.rst`) has not had a whole sign-off run, so 1.1 has no verdict
-yet.
+`runs/eco1.rst`) failed sign-off on 18 routing spacing violations of the
+ECO's new wires (see Open), so 1.1 has no verdict yet.
 
 **The RTL is frozen** at commit 02b93a2 (synthesis S3, 112,598 cells), so an
 RTL change needs a reason from a report, a review finding or a failing test,
@@ -162,11 +162,15 @@ follows it. That run has not been made yet (see Status).
 
 ## Open
 
-- Release 1.1 has no run of record. ECO 1's trial on R4's database (E2b)
-  has passed sign-off's frozen items and goals on a try and the own clock
-  report, and its views and model check are in `runs/eco1.rst`, but it has
-  not had the whole sign-off run. One `make signoff` of one commit on a
-  clean checkout, then `make release`, must give release 1.1.
+- Release 1.1 has no run of record, and ECO 1's routed round is not clean.
+  A whole sign-off run of its trial on R4's database (E2b,
+  `runs/eco1.rst`) passed timing (hold +2.6 ps at SS), the frozen check and
+  the goals, and the views' model check passed on every arc, but the
+  routing check found 18 spacing violations (corner spacing on M3 and M4,
+  end of line on M4) between new wires and the nets that the windows hold
+  as special wiring, which the router did not report. That must be mended
+  before one `make signoff` of one commit on a clean checkout, then `make
+  release`, can give release 1.1.
 - The timing-model check (`make views-check`) fails on release 1.0.1 (R4),
   as on R3 and R1, on the 54 `scan_out` arcs, where the models are up to
   12.3 ps faster than flat timing. Each chain's end drives its pin over a
