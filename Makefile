@@ -191,6 +191,21 @@ clock-report-fault: $(CLOCK_DB)
 	  echo "clock_tree_report failed, but on no load of the weak buffer"; exit 1; \
 	else echo "clock_tree_report rejected the weak buffer, as it must"; fi
 
+# The Vt report must fail on a layout whose SLVT share is above the cap
+VT_DB ?= $(BUILD)/6_detail_place.odb
+VT_FAULT := $(BUILD)/fault/slvt_over_cap.odb
+.PHONY: vt-cap-fault
+vt-cap-fault: $(VT_DB)
+	@mkdir -p $(dir $(VT_FAULT))reports
+	env VT_DB=$(VT_DB) VT_FAULT=$(VT_FAULT) $(OPENROAD) scripts/vt_cap_fault.tcl > $(dir $(VT_FAULT))make_vt_fault.log 2>&1
+	@grep "^swapped" $(dir $(VT_FAULT))make_vt_fault.log
+	@if env MODE=func REPORT_DB=$(VT_FAULT) REPORTS=$(dir $(VT_FAULT))reports $(OPENROAD) flow/report.tcl \
+	    > $(dir $(VT_FAULT))vt_check.log 2>&1; then \
+	  echo "report.tcl passed a layout above the SLVT cap"; exit 1; \
+	elif ! grep -E "SLVT share [0-9.]+% is above the cap" $(dir $(VT_FAULT))vt_check.log; then \
+	  tail -n 20 $(dir $(VT_FAULT))vt_check.log; echo "report.tcl failed without naming the SLVT share"; exit 1; \
+	else echo "report.tcl rejected the SLVT share, as it must"; fi
+
 # Hold slack of the routed layout's worst endpoints against the global
 # route's estimate of the same endpoints, by endpoint class and corner
 HC_COUNT ?= 400
@@ -387,7 +402,6 @@ lanes:
 	done; \
 	exit $$failed
 
-include eco/eco1.mk
 include flow/signoff.mk
 include flow/views.mk
 

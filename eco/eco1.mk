@@ -1,4 +1,5 @@
-# Release 1.1: ECO 1 on the final database of release 1.0.1
+# ECO 1 on the final database of release 1.0.1. It runs at commit 55682f9,
+# where the Makefile includes this file; make no longer does.
 # The released flow builds the start database, and the ECO never writes into
 # its folder.
 ECO1       := $(DESIGN)_eco1

@@ -72,6 +72,43 @@ foreach stray $strays {
   incr index
 }
 
+# Clock port wires
+# The ring_clk pin lies at the west edge, 170 um from the root of its tree,
+# and the port's driving cell makes a slow edge over that wire (66.8 ps at
+# TT on the input of the repair buffer that global route put on it in R4).
+# Loads of a clock port over CTS_MAX_SLEW at the slow corner get a buffer
+# halfway between the pin and them.
+estimate_parasitics -placement
+sta::worst_slack -max
+set scene [sta::find_scene ss]
+set wire_cell [lindex [get_lib_cells */$::env(CTS_WIRE_BUFFER)] 0]
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max false 3]
+    if {$slew > $::env(CTS_MAX_SLEW)} {
+      lappend loads $pin
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      puts [format "%s port load %s: %.1f ps at SS" $port [get_full_name $pin] $slew]
+    }
+  }
+  if {![llength $loads]} continue
+  set x [expr {($pin_x + double($sum_x) / [llength $loads]) / 2 / $dbu}]
+  set y [expr {($pin_y + double($sum_y) / [llength $loads]) / 2 / $dbu}]
+  insert_buffer -buffer_cell $wire_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+  [[[$block findInst clkbuf_port_$port] findITerm Y] getNet] setSigType CLOCK
+  puts [format "%s port: buffer at (%.1f, %.1f) for %d loads" $port $x $y [llength $loads]]
+}
+
 # Ring entry branch
 # Most ring registers sit east of the spine, but the ring's input stage and
 # reset synchronizer stand at the west edge beside the ring_clk pin, at the
@@ -197,8 +234,6 @@ puts [format "ring entry: %d sinks, %d buffers removed, %d delay buffers, %+.1f 
 # buffer halfway along the wire.
 estimate_parasitics -placement
 sta::worst_slack -max
-set scene [sta::find_scene ss]
-set wire_cell [lindex [get_lib_cells */$::env(CTS_WIRE_BUFFER)] 0]
 set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set slow {}
 foreach net [$block getNets] {

@@ -228,3 +228,8 @@ puts $out [captured report_checks -path_delay min -scenes ff -group_path_count $
 puts $out "\n==== ss endpoints"
 puts $out [captured report_checks -path_delay max -scenes ss -group_path_count 200 -format end]
 close $out
+
+# The SLVT cap fails the report once every file is written
+if {$slvt_share > 100.0 * $::env(SLVT_CAP)} {
+  fail [format "SLVT share %.2f%% is above the cap of %.0f%%" $slvt_share [expr {100 * $::env(SLVT_CAP)}]]
+}

@@ -1,29 +1,21 @@
-# Whole sign-off of release 1.1: release 1.0.1's layout from a clean build,
-# ECO 1 on it, the sign-off command on the ECO's layout in both modes at SS,
-# TT and FF, then the project's own checks on its final netlist. A miss of
-# an own check is open only while signoff/pending lists its key.
-# signoff-base and release-base judge release 1.0.1's own layout.
-SIGNOFF_NAME ?= $(ECO1)
+# Whole sign-off: the layout from a clean build, the sign-off command on it
+# in both modes at SS, TT and FF, then the project's own checks on its final
+# netlist. A miss of an own check is open only while signoff/pending lists
+# its key.
+SIGNOFF_NAME ?= $(DESIGN)
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS := 14
 OWN_CHECKS := scan_shift:scan-shift xcheck:xcheck vt_and_utilization:final-reports \
   clock_tree:clock-report
-.PHONY: signoff signoff-base signoff-run release release-base own-checks final-reports
+.PHONY: signoff signoff-run release own-checks final-reports
 
 # The own checks run whatever the sign-off command's verdict, so that one
 # run reports every miss.
 signoff:
-	$(MAKE) --no-print-directory eco1-gds power-sources
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$(ECO1) || status=1; \
-	$(MAKE) --no-print-directory own-checks SIGNOFF_NAME=$(ECO1) OWN_BUILD=$(ECO1_BUILD) || status=1; \
-	exit $$status
-
-signoff-base:
 	$(MAKE) --no-print-directory gds power-sources
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory own-checks SIGNOFF_NAME=$(DESIGN) OWN_BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The release run compares its figures with this run's record, so it is a
@@ -39,11 +31,8 @@ release:
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_release --release 2>&1 | tee $(SIGNOFF_OUT)_release.log; \
 	  exit $${PIPESTATUS[0]}
 
-release-base:
-	$(MAKE) --no-print-directory release SIGNOFF_NAME=$(DESIGN)
-
 # Each check reads the layout of OWN_BUILD and writes its reports and
-# simulations there. The scan chains are the flow's, which the ECO keeps.
+# simulations there.
 OWN_BUILD ?= $(BUILD)
 OWN_SETTINGS = REPORTS=$(OWN_BUILD)/reports FINAL_DB=$(OWN_BUILD)/final.odb CLOCK_DB=$(OWN_BUILD)/final.odb \
   CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics GATE_NETLIST=$(OWN_BUILD)/final.v SCAN_REPORT=$(REPORTS)/scan_chains.txt \

@@ -106,7 +106,9 @@ module pass_sequencer
   logic        frame_done;
   logic        may_start;
 
-  assign busy = state != IDLE;
+  // Level and iteration are loaded in START, so the status counts that cycle
+  // as idle and never pairs busy with the previous alignment's level.
+  assign busy = (state != IDLE) && (state != START);
 
   // Pose intake
   logic [5:0][63:0] pose_beats;
@@ -606,18 +608,41 @@ module pass_sequencer
     end
   end
 
+  // A core reset drops status_ack at once, but the ring's synchronizer can
+  // still present it for two ring edges and copy the snapshot at the third.
+  // The snapshot therefore has no reset, and after a core reset no new sample
+  // is taken for STATUS_HOLDOFF cycles, which covers three ring cycles.
+  localparam int STATUS_HOLDOFF = 32;
+
+  logic [5:0] status_holdoff;
+  logic       status_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_holdoff <= 6'(STATUS_HOLDOFF);
+    end else if (status_holdoff != 6'd0) begin
+      status_holdoff <= status_holdoff - 6'd1;
+    end
+  end
+
+  assign status_take = status_req && !status_ack && (status_holdoff == 6'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_ack <= 1'b0;
-      status_snap <= '0;
-    end else if (status_req && !status_ack) begin
+    end else if (status_take) begin
       status_ack <= 1'b1;
+    end else if (!status_req) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && status_take) begin
       status_snap.busy <= busy;
       status_snap.level <= level;
       status_snap.iteration <= iteration;
       status_snap.frame_error <= frame_error;
-    end else if (!status_req) begin
-      status_ack <= 1'b0;
     end
   end
 
