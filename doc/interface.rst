@@ -96,9 +96,10 @@ and ``ref_tlast`` on the last beat of each row. Each iteration has two passes
 The engine positions pixels by its own row and column counters. When a pass
 starts, the engine drops reference beats until it sees a beat with
 ``ref_tuser`` high, and that beat is the first of the pass. This realigns the
-stream after a core reset that cut a pass. After the first beat, ``tuser`` and
+stream after a core reset that cut a pass. From the first beat on, ``tuser`` and
 ``tlast`` are compared with the counters, and a beat where they disagree sets
-the sticky ``frame_error`` status bit. The beat is still used at the position
+the sticky ``frame_error`` status bit (a first beat with ``tlast`` high sets
+it too). The beat is still used at the position
 that the counters give.
 
 ``ref_tready`` is low outside a pass and whenever the input buffer is full. In a
@@ -115,9 +116,11 @@ beat of each row. A load is the whole target level, rows in order from 0.
 
 * At L3 and L2 the target level is loaded once, before the first pass of the
   level, and held for all passes of the level.
-* At L1 and L0 the target level is sent again for every pass. The engine
-  holds a band of 51 rows (L1) or 25 rows (L0) around the reference row in
-  process, and takes the next target row only when its slot is free.
+* At L1 and L0 the target level is sent again for every pass, and each pass
+  samples the rows of its own load. The engine holds a band of 51 rows (L1)
+  or 25 rows (L0) around the reference row in process and the next row, 52
+  or 26 rows in all, and takes the next target row only when its slot is
+  free.
 
 As on the reference stream, the engine drops target beats until one with
 ``tgt_tuser`` high when a load starts, and flags disagreeing ``tlast`` or
@@ -129,7 +132,9 @@ the image (y-25 to y+25 at L1). Before the first pixel of a pass, rows 0 to 12
 slot of row y-13 (y-26) once the last pixel of reference row y-1 has finished
 its target reads, so a write never changes a row that a pixel in flight can
 still sample. The load of a pass starts only after the last target read of the
-previous pass, which at a band level can be before the next pose arrives.
+previous pass. A level's first load starts only after the pose of its first
+iteration, and only the later loads of a band level can start before their
+pose.
 ``tgt_tready`` is low while the engine waits for a slot to become free, and
 outside loads.
 
@@ -182,7 +187,7 @@ Beat      Content
 
 Beats 0 to 27 carry the 56-bit two's complement sums sign-extended to 64 bits.
 Beats 28 to 30 are zero-extended. The arithmetic that forms them is specified in
-the plan, section Arithmetic.
+the companion document Arithmetic.
 
 Beat 31 holds the level in bits 1:0, the iteration in bits 7:4 (counted from 0
 at each level), and bit 8 is high on the last frame of the alignment.
@@ -198,8 +203,10 @@ Register ring
 
 The ring is a daisy chain of 16-bit words on ``ring_clk``. Every word that the
 engine receives with ``ring_in_valid`` high is sent on to the east two ring
-cycles later, changed as described below. A packet is two words: a header and
-a data word.
+cycles later, changed as described below. A word sampled at one rising edge of
+``ring_clk`` is driven on ``ring_out_data`` from the next edge, so the east
+neighbour samples it at the second edge after. A packet is two words: a header
+and a data word.
 
 ======  ===========================================
 Bits    Header field
@@ -217,9 +224,10 @@ unchanged. A word without ``ring_in_valid`` is a gap and leaves a gap, and a
 data word is the next valid word after its header.
 
 A write to a read-only address, or to an address that the table does not list,
-changes nothing. A read of an unlisted address returns zero, and so does a read
-of ``control``. A header with operation 0 is still followed by a data word, and
-both go on unchanged. A rejected write's response carries the old value.
+changes nothing. The response to any access of ``control`` or of an unlisted
+address carries zero. A rejected write to any other register gets a response
+that carries the register's old value. A header with operation 0 is still
+followed by a data word, and both go on unchanged.
 
 The ring has no framing of its own: after a ring reset the first valid word is
 taken as a header, so the whole ring is expected to share ``ring_rst_n``.
@@ -269,9 +277,16 @@ Bit    Name             Meaning
 =====  ===============  ===============================================================
 
 Bits 0 to 6 and bit 9 are the core's state sampled through the status
-crossing, so they lag the core by up to about 1 us. Writing 1 to bit 8 clears
-``write_rejected``. ``frame_error`` is held in the core domain and only a core
-reset clears it.
+crossing, so they lag the core by up to about 1 us. A sample that shows busy
+gives the level and iteration of the alignment in progress. In the first core
+cycle after the pose that starts an alignment the status still samples as
+idle, so that a read at the start of an alignment returns either the idle
+sample or busy with the first level that runs and iteration 0. While the core is in reset the copy is not
+refreshed and keeps the last sample from before the reset. The core takes no
+new sample for 32 core cycles after a core reset, because the ring can still
+see the acknowledge from before the reset for two ring cycles. Writing 1 to
+bit 8 clears ``write_rejected``. ``frame_error`` is held in the core domain
+and only a core reset clears it.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -292,9 +307,9 @@ settings and request a commit only while ``commit_pending`` is clear, and
 should check ``write_rejected`` after its writes.
 
 Shadow registers have no reset, so their value after power-up is unknown until
-written. Active registers reset to zero, so an engine that has never received a
-commit runs no level (every iterations value is zero) and answers a pose with
-one sums frame of zeros and the last-frame bit set.
+written. Active registers reset to zero. An engine whose iterations values are
+all zero, committed or not, runs no level and answers a pose with one sums
+frame of zeros and the last-frame bit set.
 
 Alignment sequence
 ------------------
@@ -351,16 +366,16 @@ ring_rst_n     4 cycles of ring_clk  the ring: its pipeline, ring side of both c
 =============  ====================  =======================================================
 
 The four cycles cover the two synchronizer stages and the register behind them.
-While a domain is in reset none of its ports accepts a transfer: ``ref_tready``,
-``tgt_tready`` and ``pose_ready`` are low and ``sums_valid`` is low from the first
-clock edge at which ``rst_n`` is low, and ``ring_out_valid`` is low and
-``ring_in_valid`` is ignored while ``ring_rst_n`` is low. The ready outputs are
-gated by the synchronized reset, so they fall as soon as the pin falls. After
-release a domain accepts transfers from the third rising edge after the pin
-rises.
+While a domain is in reset none of its ports accepts a transfer. The ready
+outputs (``ref_tready``, ``tgt_tready`` and ``pose_ready``), ``sums_valid`` and
+``ring_out_valid`` are gated by the synchronized reset and fall as soon as the
+pin falls, so nothing is transferred at that edge. ``ring_in_valid`` is ignored
+while ``ring_rst_n`` is low. After release a domain accepts transfers from the
+third rising edge after the pin rises.
 
 A reset of one domain alone returns that domain's side of both crossings to
-idle, and the other domain sees no request or acknowledge from it.
+idle, and after two edges of its own clock the other domain sees no request or
+acknowledge from it.
 
 * A core reset during an alignment ends it. The solver sees no further sums
   beat. A commit that was pending is taken once the core is out of reset,

@@ -104,7 +104,9 @@ take 2 x 8 x (1,200 + 4,800 + 19,200 + 76,800) x 6 = 9.79 M cycles, 9.8 ms of
 the 16.7 ms frame. The per-pass overheads (pipeline drain, scale divide, sums
 frame, pose, band preload) come to some hundred cycles a pass against 7,200 at
 L3, so the design holds 6.3 cycles a pixel, the specification's limit, which
-leaves 5% for overheads. The testbench's sustained workload prints the figure
+leaves 5% for overheads. The limit is 6.3 at every lane count, so that a design
+that falls to eight cycles a pixel fails it, and only ten lanes or more meet
+it. The testbench's sustained workload prints the figure
 (``FIGURE pixel_cycles``: cycles from the first reference beat of its first
 pass to the last sums beat of its last pass, over the reference pixels of all
 its passes, with a solver that answers at once).
@@ -125,12 +127,13 @@ Level        words a bank a row  rows held  rows a parity  words a bank
 ===========  ==================  =========  =============  ============
 L3 40x30     4 (3.75)            all 30     15             60
 L2 80x60     8 (7.5)             all 60     30             240
-L1 160x120   15                  band 51    ring of 26     390
-L0 320x240   30                  band 25    ring of 13     390
+L1 160x120   15                  52         ring of 26     390
+L0 320x240   30                  26         ring of 13     390
 ===========  ==================  =========  =============  ============
 
 At L0 the band of reference row y holds target rows y-12 to y+12 (y-25 to y+25
-at L1). Each parity's ring holds its rows of the band and the next row, so
+at L1), and the store holds the band and the next row, 26 rows at L0 and 52 at
+L1. Each parity's ring holds its rows of the band and the next row, so
 target row y+13 is written into the slot of row y-13. The write waits until
 the last pixel of reference row y-1 has done its reads, because pixels of row
 y-1 are still in the pipeline when row y starts and may sample row y-13. The

@@ -34,12 +34,12 @@ reason = "four-phase commit and status handshakes, each bit through sync_2ff"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow*"]
-reason = "the core copies the shadow settings only while the synchronized commit request is high, and the ring cannot write them until the acknowledge has fallen"
+reason = "the core copies the shadow settings only at the edge that raises the commit acknowledge, and the ring writes them only while its request and synchronized acknowledge are both low. The shadow registers have no reset. A ring reset drops the request and the core's synchronized copy of it falls two core cycles later, long before a ring reset of at least four ring cycles ends, so no write reaches a register that the core may still be copying"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.status_snap*"]
-reason = "the ring copies the status snapshot only once the synchronized status acknowledge is high, and the core holds it until the request falls"
+reason = "the ring copies the status snapshot only while its synchronized acknowledge is high, and the core loads the snapshot only at the edge that raises the acknowledge, after the ring's request has risen again. The snapshot has no reset, and after a core reset the core loads no new sample for 32 core cycles, longer than the three ring cycles in which the ring can still see the acknowledge from before the reset"
 
 # Scan
 [[inserted]]

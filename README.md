@@ -46,7 +46,7 @@ below are R4's, release 1.0.1.
 |---|---|---|---|
 | Cells | about 52,000 (planned size corrected to 112,598) | 111,895 at synthesis, 2.2 times the original plan (S3: 112,598; 107,245 at seven lanes, S4); 123,532 placed with taps and without fill | R4 sign-off, commit e028a1e; S3 02b93a2; S4 247a75b |
 | Die | at most 53,168 um2 | 461.16 x 115.29 um, 53,167 um2; core 50,696 um2, cells 18,094 um2 | R4 sign-off |
-| Throughput | at most 6.3 cycles a pixel | 6.0674 | R4 sign-off, `goals` |
+| Throughput | at most 6.3 cycles a pixel at every lane count | 6.0674 | R4 sign-off, `goals` |
 | Testbench | every sums beat bit-exact | 9 of 9 runs pass (48 s in all, over the 40 s aim); workload also at 7 and 14 lanes | R4 sign-off, `bench`; `make lanes`, commit cc5d0c9 |
 | Coverage | 90% of lines and branches | 100% and 100%, ten unreachable points excluded with reasons | R4 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (three survivors, each with a proof in `tb/README.rst`) | R4 sign-off |
