@@ -86,6 +86,7 @@ foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set loads {}
+  set load_iterm NULL
   set sum_x 0
   set sum_y 0
   foreach iterm [[$bterm getNet] getITerms] {
@@ -94,6 +95,7 @@ foreach port {clk ring_clk} {
     set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max false 3]
     if {$slew > $::env(CTS_MAX_SLEW)} {
       lappend loads $pin
+      set load_iterm $iterm
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
@@ -105,7 +107,7 @@ foreach port {clk ring_clk} {
   set y [expr {($pin_y + double($sum_y) / [llength $loads]) / 2 / $dbu}]
   insert_buffer -buffer_cell $wire_cell -load_pins $loads -location [list $x $y] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
-  [[[$block findInst clkbuf_port_$port] findITerm Y] getNet] setSigType CLOCK
+  [$load_iterm getNet] setSigType CLOCK
   puts [format "%s port: buffer at (%.1f, %.1f) for %d loads" $port $x $y [llength $loads]]
 }
 
