@@ -50,6 +50,18 @@ module rgbd_odometry_tb #(
   localparam int STATUS_HANDSHAKE_RING_CYCLES = 6;
   localparam int COMMIT_SWEEP_CYCLES = 64;
 
+  // After a core reset the core takes no new status sample for this many core cycles.
+  localparam int STATUS_HOLDOFF_CYCLES = 32;
+  localparam int RESET_READS = 8;
+
+  // Status trials at an alignment start. Each trial ends the last one's alignment with a core
+  // reset of eight ring cycles, long enough for the ring side of the status handshake to come
+  // to rest with its request high, so the handshake restarts at the same point in every trial.
+  // The poses come after the first sample that follows the hold-off.
+  localparam int START_RESET_CYCLES = 80;
+  localparam int START_SETTLE_RING_CYCLES = 4;
+  localparam int START_READS = 6;
+
   // Clocks
 
   real period_ns = 1.0;
@@ -345,6 +357,7 @@ module rgbd_odometry_tb #(
   int core_low_edges = 0;
   int core_high_edges = 0;
   longint core_release_cycle = 0;
+  real core_release_ns = 0.0;
 
   // While rst_n is low, and at the first two edges after it rises, no port may accept a transfer.
   // sums_valid is a register that the first low edge clears, so it is judged from the second.
@@ -361,7 +374,10 @@ module rgbd_odometry_tb #(
         fail($sformatf("a ready output is high at edge %0d after the core reset ends (ref %b, tgt %b, pose %b)", core_high_edges + 1, ref_tready, tgt_tready, pose_ready));
       if (core_checks && core_high_edges < 2 && sums_valid !== 1'b0)
         fail($sformatf("sums_valid is high at edge %0d after the core reset ends", core_high_edges + 1));
-      if (core_high_edges == 0) core_release_cycle = core_cycle;
+      if (core_high_edges == 0) begin
+        core_release_cycle = core_cycle;
+        core_release_ns = $realtime;
+      end
       if (core_high_edges < 1000) core_high_edges++;
       core_low_edges = 0;
     end
@@ -560,12 +576,14 @@ module rgbd_odometry_tb #(
   int pose_taken = 0;
   longint pose_gap_cycles = 0;
   longint pose_taken_cycle = 0;
+  real pose_taken_ns = 0.0;
 
   always @(posedge clk) begin
     logic [64:0] entry;
     if (pose_valid && pose_ready === 1'b1) begin
       pose_taken++;
       pose_taken_cycle = core_cycle;
+      pose_taken_ns = $realtime;
       pose_holding = 1'b0;
       pose_random = xorshift(pose_random);
       pose_wait = gap_length(pose_random, pose_short_pct, pose_long_pct);
@@ -849,6 +867,23 @@ module rgbd_odometry_tb #(
 
   task automatic read_status(output logic [15:0] status);
     ring_read(ADDR_STATUS, status);
+  endtask
+
+  // Status reads sent back to back, one every two ring cycles. Each value is paired with the
+  // time of the ring edge that took its data word, which is when the status copy was read.
+  task automatic status_read_burst(input int reads, output logic [15:0] values [$], output real read_ns [$]);
+    int responses_before;
+    values.delete();
+    read_ns.delete();
+    responses_before = ring_responses;
+    for (int word = 0; word < 2 * reads + RING_LATENCY + 2; word++) begin
+      @(negedge ring_clk);
+      if (ring_responses > responses_before + values.size()) values.push_back(ring_response);
+      ring_in_valid = word < 2 * reads;
+      ring_in_data = (word % 2 == 0 && word < 2 * reads) ? {OP_READ, 6'd0, ADDR_STATUS} : 16'h0;
+      if (word % 2 == 1 && word < 2 * reads) read_ns.push_back($realtime + 5.0);
+    end
+    if (values.size() != reads) fail($sformatf("%0d responses to %0d status reads sent back to back", values.size(), reads));
   endtask
 
   // Status bits 0 to 6 and 9 come from a sample of the core that the status handshake renews
@@ -1643,11 +1678,79 @@ module rgbd_odometry_tb #(
                    STATUS_HANDSHAKE_RING_CYCLES));
   endtask
 
+  // Pose in each core cycle of a status handshake. Only L2 runs, and each alignment starts
+  // after a core reset has left the level at 0, so a sample of the first cycle that paired busy
+  // with the old level would show. The target stream stays off, which holds the alignment at L2,
+  // iteration 0, until the next trial's reset.
+  task automatic check_status_at_start();
+    logic [15:0] values [$];
+    real read_ns [$];
+    logic [15:0] value;
+    real busy_after_ns;
+    real last_busy_after_ns;
+    int sampled_offset;
+    sampled_offset = -1;
+    last_busy_after_ns = 0.0;
+    busy_after_ns = 0.0;
+    for (int level = 0; level < 4; level++) ring_write(8'h16 + 8'(16 * level), (level == 2) ? 16'd2 : 16'd0, value);
+    for (int offset = 0; offset < 10 * STATUS_HANDSHAKE_RING_CYCLES; offset++) begin
+      @(posedge ring_clk);
+      core_reset_pulse(START_RESET_CYCLES);
+      ring_write(ADDR_CONTROL, 16'h0001, value);
+      @(negedge clk);
+      for (int beat = 0; beat < POSE_BEATS - 1; beat++) pose_push(pose_list[beat], 1'b0);
+      repeat (START_SETTLE_RING_CYCLES) @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      @(negedge clk);
+      pose_push(pose_list[POSE_BEATS-1], 1'b1);
+      status_read_burst(START_READS, values, read_ns);
+      foreach (values[i]) begin
+        if ((values[i] & 16'h027F) !== 16'h0000 && (values[i] & 16'h027F) !== 16'h0005) begin
+          fail($sformatf("status %h read %0.1f ns after a pose that starts an alignment at L2 (pose %0d core cycles into a status handshake), expected idle or busy at L2, iteration 0",
+                         values[i], read_ns[i] - pose_taken_ns, offset));
+          break;
+        end
+      end
+      if ((values[START_READS-1] & 16'h027F) !== 16'h0005)
+        fail($sformatf("status %h %0.1f ns after a pose %0d core cycles into a status handshake, expected busy at L2, iteration 0",
+                       values[START_READS-1], read_ns[START_READS-1] - pose_taken_ns, offset));
+
+      // The first busy read comes earlier with each later pose, until the sample that would have
+      // shown busy falls on the pose's first cycle and busy waits a whole handshake longer. That
+      // step marks the trial whose first cycle was sampled.
+      foreach (values[i]) begin
+        if ((values[i] & 16'h027F) === 16'h0005) begin
+          busy_after_ns = read_ns[i] - pose_taken_ns;
+          break;
+        end
+      end
+      if (offset > 0 && busy_after_ns > last_busy_after_ns + 30.0 && sampled_offset < 0) sampled_offset = offset;
+      last_busy_after_ns = busy_after_ns;
+    end
+    @(posedge ring_clk);
+    core_reset_pulse(START_RESET_CYCLES);
+    if (sampled_offset < 0)
+      fail("no pose of the status start trials had its first cycle sampled, the first busy read never came a handshake later");
+    $display("status at an alignment start: the first cycle of the pose %0d core cycles into the handshake was sampled", sampled_offset);
+    note($sformatf("pose in each of the %0d core cycles of a status handshake, starting an alignment at L2 after a core reset: %0d status reads back to back from each pose were idle or busy at L2, iteration 0, and the first cycle of one pose (%0d) was sampled",
+                   10 * STATUS_HANDSHAKE_RING_CYCLES, START_READS, sampled_offset));
+  endtask
+
   // Core reset in each core cycle of the commit and status handshakes
   task automatic test_core_reset_crossing();
     logic [15:0] value;
     logic [15:0] status;
+    logic [15:0] held_status;
     logic [15:0] count;
+    logic [15:0] values [$];
+    real read_ns [$];
+    real holdoff_end_ns;
+    real idle_after_ns;
+    real first_idle_ns;
+    real last_idle_ns;
+    bit idle_seen;
+    int reads;
+    int late_idle;
     int target;
     int first_cleared;
     int taken;
@@ -1712,6 +1815,9 @@ module rgbd_odometry_tb #(
     // start from idle, so the core reset lands in a known cycle of it. Settings are committed and
     // a pose starts an alignment, which waits for its target load and keeps the status at busy
     // and L3. The core reset then comes 0 to 59 core cycles after a ring edge, one handshake.
+    first_idle_ns = -1.0;
+    last_idle_ns = -1.0;
+    late_idle = 0;
     for (int offset = 0; offset < 10 * STATUS_HANDSHAKE_RING_CYCLES; offset++) begin
       ring_reset_pulse(RING_RESET_CYCLES);
       ring_read_after_reset(ADDR_STATUS, value);
@@ -1724,16 +1830,58 @@ module rgbd_odometry_tb #(
       read_status(status);
       if (level_mask == 8 && (status & 16'h027F) !== 16'h0007)
         fail($sformatf("status %h before a core reset in a status handshake, expected busy at L3, iteration 0", status));
+      held_status = status;
       @(posedge ring_clk);
-      repeat (offset) @(posedge clk);
-      core_reset_pulse(CORE_RESET_CYCLES);
-      wait_status_bit(STATUS_BUSY, 1'b0, 10, $sformatf("status sample after a core reset %0d cycles into a status handshake", offset));
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+        status_read_burst(RESET_READS, values, read_ns);
+      join
+
+      // Until the first new sample the copy keeps the one from before the reset, and no new
+      // sample can be taken within the hold-off after release.
+      holdoff_end_ns = core_release_ns + STATUS_HOLDOFF_CYCLES * period_ns;
+      idle_seen = 1'b0;
+      foreach (values[i]) begin
+        if (read_ns[i] < holdoff_end_ns && values[i] !== held_status) begin
+          fail($sformatf("status %h read %0.1f ns after the release of a core reset %0d cycles into a status handshake, expected %h from before the reset",
+                         values[i], read_ns[i] - core_release_ns, offset, held_status));
+          break;
+        end
+        if (values[i] === 16'h0000) begin
+          if (!idle_seen) idle_after_ns = read_ns[i] - core_release_ns;
+          idle_seen = 1'b1;
+        end else if (idle_seen || values[i] !== held_status) begin
+          fail($sformatf("status %h read %0.1f ns after the release of a core reset %0d cycles into a status handshake, expected %h or idle at L0",
+                         values[i], read_ns[i] - core_release_ns, offset, held_status));
+          break;
+        end
+      end
+      reads = 0;
+      while (!idle_seen) begin
+        read_status(status);
+        reads++;
+        if (status === 16'h0000) idle_seen = 1'b1;
+        else if (status !== held_status || reads == 10)
+          fail($sformatf("status %h after a core reset %0d cycles into a status handshake, expected %h until idle at L0", status, offset, held_status));
+      end
+      if (reads > 0) begin
+        late_idle++;
+      end else begin
+        if (first_idle_ns < 0.0 || idle_after_ns < first_idle_ns) first_idle_ns = idle_after_ns;
+        if (idle_after_ns > last_idle_ns) last_idle_ns = idle_after_ns;
+      end
       read_status(status);
       if ((status & 16'h03FF) !== 16'h0000)
         fail($sformatf("status %h after a core reset %0d cycles into a status handshake, expected idle at L0", status, offset));
     end
-    note($sformatf("core reset in each of the %0d core cycles of a status handshake: the status came back idle, with level and iteration cleared",
-                   10 * STATUS_HANDSHAKE_RING_CYCLES));
+    $display("core reset in a status handshake: the idle sample was first read %0.1f to %0.1f ns after release (%0d trials later than the back-to-back reads)",
+             first_idle_ns, last_idle_ns, late_idle);
+    note($sformatf("core reset in each of the %0d core cycles of a status handshake: every status read until %0d core cycles after release returned the sample from before the reset, then idle at L0 with level and iteration cleared",
+                   10 * STATUS_HANDSHAKE_RING_CYCLES, STATUS_HOLDOFF_CYCLES));
+    check_status_at_start();
     commit_and_wait("settings after the handshake trials");
     check_idle_status(1'b0, "after the handshake trials");
   endtask
