@@ -312,12 +312,14 @@ SOURCES_DB ?= $(BUILD)/6_detail_place.odb
 power-sources: $(SOURCES_DB)
 	env SOURCES_DB=$(SOURCES_DB) SOURCES_TOML=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
-# Continuous integration: model, sign-off's function checks, the flow
-# through global placement, the early sign-off checks and the floorplan check
+# Continuous integration: model, sign-off's function checks, the status
+# snapshot assertion, the flow through global placement, the early sign-off
+# checks and the floorplan check
 CI_OUT := build/ci
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI_OUT)/function
+	$(MAKE) --no-print-directory status-assert
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_global_place.odb --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory check-floorplan-fault
@@ -359,6 +361,54 @@ xcheck-fault: $(GATE_NETLIST)
 	elif grep -E "^FAIL: \S+ is \S+ in (core|ring) cycle" $(XCHECK_FAULT)/check.log; then \
 	  echo "xcheck rejected the faulty netlist, as it must"; \
 	else tail -n 20 $(XCHECK_FAULT)/check.log; echo "xcheck failed without naming an unknown output"; exit 1; fi
+
+# Status snapshot assertion. Sign-off's bench may not reach inside the
+# engine, so this check builds a bench of its own with
+# tb/check/status_snap_check.sv bound into the engine, and runs the reset
+# sweeps under it. The fault target clears the snapshot in a core reset
+# again, in a copy of the sequencer, and the check must fail on it.
+STATUS_CHECK_OUT  := build/status_check
+STATUS_CHECK_RUNS := core_reset_crossing,+verilator+rand+reset+2 core_reset,+verilator+rand+reset+2 both_reset,+gaps=1
+define status_check
+	@rm -rf $(1) && mkdir -p $(1)
+	@if ! $(VERILATOR_LANES) --Mdir $(1)/obj $(LANES_MODELS) $(2) tb/check/status_snap_check.sv $(LANES_BENCH) \
+	    > $(1)/build.log 2>&1; then \
+	  tail -n 20 $(1)/build.log; echo "FAIL  the status check bench did not build"; exit 1; \
+	fi
+	@failed=0; \
+	for entry in $(STATUS_CHECK_RUNS); do \
+	  test=$${entry%%,*}; args=$$(echo $${entry#*,} | tr ',' ' '); \
+	  $(1)/obj/bench +test=$$test $$args > $(1)/$$test.log 2>&1; \
+	  status=$$?; \
+	  windows=$$(sed -n 's/^status_snap_check: \([0-9]*\) acknowledge windows$$/\1/p' $(1)/$$test.log); \
+	  if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(1)/$$test.log && grep -qx "BENCH PASS" $(1)/$$test.log && [ "$${windows:-0}" -gt 0 ]; then \
+	    echo "PASS  $$test: $$windows acknowledge windows"; \
+	  else \
+	    grep -m 1 "BENCH FAIL" $(1)/$$test.log || tail -n 5 $(1)/$$test.log; echo "FAIL  $$test"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: status-assert status-assert-fault
+status-assert:
+	$(call status_check,$(STATUS_CHECK_OUT)/good,$(RTL_FILES))
+
+status-assert-fault:
+	@mkdir -p $(STATUS_CHECK_OUT)
+	@sed 's/^    if (rst_n \&\& status_take) begin$$/    if (!rst_n) begin\n      status_snap <= '"'"'0;\n    end else if (status_take) begin/' \
+	  rtl/pass_sequencer.sv > $(STATUS_CHECK_OUT)/pass_sequencer.sv
+	@if cmp -s rtl/pass_sequencer.sv $(STATUS_CHECK_OUT)/pass_sequencer.sv; then \
+	  echo "FAIL  the snapshot's load was not found in rtl/pass_sequencer.sv"; exit 1; fi
+	@if $(MAKE) --no-print-directory status-check-faulty > $(STATUS_CHECK_OUT)/fault.log 2>&1; then \
+	  cat $(STATUS_CHECK_OUT)/fault.log; echo "the status snapshot check passed a snapshot cleared in reset"; exit 1; \
+	elif grep -E "^BENCH FAIL status_snap_check: status_snap changed" $(STATUS_CHECK_OUT)/fault.log; then \
+	  echo "the status snapshot check rejected the snapshot cleared in reset, as it must"; \
+	else cat $(STATUS_CHECK_OUT)/fault.log; echo "the status snapshot check failed without naming the snapshot"; exit 1; fi
+
+.PHONY: status-check-faulty
+status-check-faulty:
+	$(call status_check,$(STATUS_CHECK_OUT)/fault,$(filter-out rtl/pass_sequencer.sv,$(RTL_FILES)) $(STATUS_CHECK_OUT)/pass_sequencer.sv)
 
 # Workload run at seven and fourteen lanes (review finding R9). Sign-off
 # rejects a bench that overrides the engine's parameters, so each run builds a

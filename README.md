@@ -67,15 +67,15 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout's Python module (as
 `$PYTHON_EXE`), `jq`, Python 3.11 with numpy and pytest, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command, which is
 the project's sign-off. Only `SIGNOFF PASS` from `signoff run` of a
-release's configuration signs the block off: `signoff/rgbd_odometry.toml`
-for release 1.0.1, `signoff/rgbd_odometry_eco1.toml` for release 1.1.
+release's configuration signs the block off: `signoff/rgbd_odometry.toml`.
 
 ## Test command
 
     make ci
 
 This runs the model's tests, `signoff run signoff/rgbd_odometry.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
+lock,design,bench,coverage,mutants`, the status snapshot assertion (`make
+status-assert`), the flow through global placement,
 `signoff run --early` on the placed database and the floorplan check with its
 deliberate fault. `.ci/run` installs what it needs and calls it.
 
@@ -91,10 +91,8 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make final`, `make gds` | final checks, database, DEF, netlist and constraints, then the GDS |
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC of both modes, Liberty and SPEF at SS, TT and FF, checked against the database (`VIEW_FROM=` another run's folder) |
 | `make views-check` | every arc of the timing models against flat timing of the netlist and its SPEF, by interface and corner |
-| `make eco1`, `make eco1-gds` | ECO 1 on release 1.0.1's final database in `build/rgbd_odometry_eco1/` (port buffers at the pins, the clock tree's slow pins), its routed round window by window, then its fill, netlist, DEF, constraints and GDS |
-| `make signoff` | release 1.1: release 1.0.1's GDS from a clean build, ECO 1 on it, the power sources, the whole sign-off run of `signoff/rgbd_odometry_eco1.toml` (recorded in `runs/signoff.csv`) and the project's own checks on the ECO's layout |
-| `make signoff-base` | the same for release 1.0.1's own layout and `signoff/rgbd_odometry.toml` |
-| `make release`, `make release-base` | the sign-off run with the release bars on the same layout, after `make signoff` or `make signoff-base` |
+| `make signoff` | the GDS from a clean build, the power sources, the whole sign-off run of `signoff/rgbd_odometry.toml` (recorded in `runs/signoff.csv`) and the project's own checks on the final layout |
+| `make release` | the sign-off run with the release bars on the same layout, after `make signoff` |
 | `make scan-shift`, `make xcheck` | shift through every scan chain of the final netlist; four-state Icarus run after reset |
 | `make clock-report`, `make maps` | insertion delay and skew over every register and macro clock pin, and the slew of every clock tree pin, failing above 60 ps at TT; density and congestion maps |
 | `make hold-report` | the hold buffers of a database (`HOLD_DB`) traced to their endpoints, by endpoint class, with each endpoint's hold slack without them in both modes |
@@ -102,7 +100,8 @@ deliberate fault. `.ci/run` installs what it needs and calls it.
 | `make hold-correlation` | hold slack of the routed layout's worst endpoints against the global route's estimate, by endpoint class and corner |
 | `make digests` | a digest of each stage's checkpoint, with instances, nets and wires listed by name, for comparing two builds |
 | `make ci-flow` | synthesis through global placement, then the floorplan check |
-| `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault`, `make views-check-fault`, `make clock-report-fault` | show that each check rejects a broken input |
+| `make status-assert` | the reset sweeps of the bench with an assertion bound into the engine: the status snapshot holds from the edge that raises the acknowledge until the ring's synchronized acknowledge has fallen |
+| `make check-floorplan-fault`, `make scan-shift-fault`, `make xcheck-fault`, `make views-check-fault`, `make clock-report-fault`, `make vt-cap-fault`, `make status-assert-fault` | show that each check rejects a broken input |
 
 `build/` holds every checkpoint and report, and a stage is redone when the
 content of its inputs changes. `python3 tests/gen_cases.py` regenerates the
