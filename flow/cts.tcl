@@ -234,59 +234,63 @@ puts [format "ring entry: %d sinks, %d buffers removed, %d delay buffers, %+.1f 
 # where the wire alone makes the edge slow (106 ps at SS). The loads over
 # CTS_MAX_SLEW, in groups within CTS_CLUSTER_DIAMETER of each other, get a
 # buffer halfway along the wire.
-estimate_parasitics -placement
-sta::worst_slack -max
 set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
-set slow {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    if {![$iterm isInputSignal]} continue
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max false 3]
-    if {$slew > $::env(CTS_MAX_SLEW)} {
-      lappend loads [list $pin $iterm {*}[[$iterm getInst] getLocation]]
-    }
-  }
-  if {$driver ne "" && [llength $loads] && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend slow $driver $loads
-  }
-}
 set index 0
-foreach {driver loads} $slow {
-  lassign [$driver getLocation] driver_x driver_y
-  while {[llength $loads]} {
-    lassign [lindex $loads 0] pin iterm first_x first_y
-    set group {}
-    set rest {}
-    foreach load $loads {
-      lassign $load pin iterm x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
-        lappend group $load
-      } else {
-        lappend rest $load
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max false 3]
+      if {$slew > $::env(CTS_MAX_SLEW)} {
+        lappend loads [list $pin $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
-    set loads $rest
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 2]
-      incr sum_y [lindex $load 3]
+    if {$driver ne "" && [llength $loads] && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend slow $driver $loads
     }
-    set x [expr {($driver_x + double($sum_x) / [llength $group]) / 2 / $dbu}]
-    set y [expr {($driver_y + double($sum_y) / [llength $group]) / 2 / $dbu}]
-    insert_buffer -buffer_cell $wire_cell -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
-      -buffer_name clkbuf_wire_$index -net_name clknet_wire_$index
-    [[lindex $group 0 1] getNet] setSigType CLOCK
-    incr index
   }
+  foreach {driver loads} $slow {
+    lassign [$driver getLocation] driver_x driver_y
+    while {[llength $loads]} {
+      lassign [lindex $loads 0] pin iterm first_x first_y
+      set group {}
+      set rest {}
+      foreach load $loads {
+        lassign $load pin iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      set x [expr {($driver_x + double($sum_x) / [llength $group]) / 2 / $dbu}]
+      set y [expr {($driver_y + double($sum_y) / [llength $group]) / 2 / $dbu}]
+      insert_buffer -buffer_cell $wire_cell -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+        -buffer_name clkbuf_wire_$index -net_name clknet_wire_$index
+      [[lindex $group 0 1] getNet] setSigType CLOCK
+      incr index
+    }
+  }
+  puts "long clock wires, pass $pass: [expr {[llength $slow] / 2}] nets"
+  if {![llength $slow]} break
 }
 puts "long clock wires: $index buffers on [expr {[llength $slow] / 2}] nets"
 

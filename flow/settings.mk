@@ -111,7 +111,12 @@ export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
 # TT. In run R2 the worst clock pin read 57.2 ps at SS on this estimate and
 # 65.3 ps at TT once routed (a leaf net of 24 sinks under a Jacobian clock
 # gate), 1.14 times the estimate; 50 ps here keeps such a pin near 57 ps.
-export CTS_MAX_SLEW         := 50
+# The pass repeats, up to three times, on the buffers that it added. At 50
+# ps and one pass, run R5's long-wire buffers left one lane register on a
+# port path 61.2 ps before clk's mean at SS at sign-off (at most 50). At 42
+# ps and up to three passes the global route's estimate puts it at -39.6
+# ps, and the slowest clock pin at 53.5 ps at TT.
+export CTS_MAX_SLEW         := 42
 export CTS_WIRE_BUFFER      := BUFx12f_ASAP7_75t_L
 # Setup is repaired with room for the global route's longer wires, and hold
 # with room for the step from estimated to extracted parasitics (ps).
