@@ -137,7 +137,7 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
 # 11. Timing ECO on the routed layout's extraction
 ECO_VARS := RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SWAP_PASSES ECO_ROUTE_TRIES ECO_ROUTE_MARGIN GRT_ADJUSTMENTS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/eco_wires.tcl $(SDC_FUNC),$(ECO_VARS)))
+$(eval $(call stamp,eco,$(BUILD)/9_detail_route.odb,flow/common.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/eco_wires.tcl flow/eco_check.tcl $(SDC_FUNC),$(ECO_VARS)))
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha
 	$(call start_log,10_eco)
 	$(call run,10_eco,$(OPENROAD_DRT) flow/eco.tcl)

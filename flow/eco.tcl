@@ -95,6 +95,34 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
   if {![step merge_$round eco_merge.tcl $settings]} {
     fail "ECO merge, round $round, failed"
   }
+
+  # Route check
+  # The merged layout is checked around the rerouted nets, and the nets of
+  # each violation are routed again with every other net held, up to
+  # ECO_ROUTE_TRIES times.
+  set again $reports/10_eco_check_nets.txt
+  for {set fix 1} {1} {incr fix} {
+    set settings [list ECO_DB=$build/10_eco.odb ECO_WIRES=$wires ECO_CHECK_NETS=$again \
+                    ECO_CHECK_REPORT=$reports/10_eco_check_${round}_$fix.rpt]
+    if {![step check_${round}_$fix eco_check.tcl $settings]} {
+      fail "ECO route check, round $round, try $fix, failed"
+    }
+    set file [open $again]
+    set names [string trim [read $file]]
+    close $file
+    if {$names eq ""} break
+    if {$fix > $::env(ECO_ROUTE_TRIES)} {
+      fail "ECO route check, round $round: violations left after $::env(ECO_ROUTE_TRIES) reroutes"
+    }
+    set settings [list ECO_DB=$build/10_eco.odb ECO_WIRES=$wires ECO_UNWIRE= ECO_UNWIRE_NETS=$again]
+    if {![step reroute_${round}_$fix eco_route.tcl $settings]} {
+      fail "ECO reroute, round $round, try $fix, failed"
+    }
+    lappend settings ECO_OUT=$build/10_eco.odb
+    if {![step remerge_${round}_$fix eco_merge.tcl $settings]} {
+      fail "ECO merge after the route check, round $round, try $fix, failed"
+    }
+  }
   extract 10_eco
   set label "after ECO round $round"
 }

@@ -15,6 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 unwire_pins $block $::env(ECO_UNWIRE)
+if {[info exists ::env(ECO_UNWIRE_NETS)]} {
+  unwire_nets $block $::env(ECO_UNWIRE_NETS)
+}
 
 # Nets to route
 set routes [dict create]

@@ -139,6 +139,26 @@ proc unwire_pins {block file_name} {
   }
 }
 
+# Nets that the route check found in a violation, one a line: they lose
+# their wires and are routed afresh
+proc unwire_nets {block file_name} {
+  if {$file_name eq ""} return
+  set file [open $file_name]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "$name is not in the block"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "wires of $name taken out for the route check"
+    }
+  }
+}
+
 # Wires written by flow/eco_route.tcl, one DEF NETS record a line
 proc read_eco_wires {block file_name} {
   set file [open $file_name]
