@@ -4,9 +4,9 @@ Integration notes
 ``rgbd_odometry`` is delivered as a hard macro for the chip top. It abuts the
 depth ISP on its south edge and the pose solver on its north edge, and it sits
 on the register ring between its west and east neighbours. The figures below
-come from run R4 (release 1.0.1, a clean rebuild of commit e028a1e), where a
-section names R4. Sections that name R1 (layout at commit 2291d72) keep that
-run's figures, which R4 has not replaced yet. Every figure taken from a
+come from run R7 (release 1.1, commit c894774), where a section names R7.
+Sections that name R1 (layout at commit 2291d72) keep that run's figures,
+which R7 has not replaced yet. Every figure taken from a
 database is made again by ``make views views-check`` on it.
 
 The block's sign-off state is given in the README, and any open item is
@@ -25,7 +25,7 @@ The table gives where each group of pins lies along its edge, as pin centres
 measured from the south-west corner (x along the north and south edges, y
 along the west and east edges). It was read from R1's abstract and database by
 the view checks (``checks.txt``), which also confirm that the two agree, and
-R4's view checks give the same places.
+R7's view checks give the same places.
 
 ===========  =============================================  ====  ===============  ===================
 Edge         Ports                                          Pins  Place (um)       Neighbour
@@ -78,14 +78,14 @@ SRAM model and an assumed activity).
 
 The specification's 3% a rail covers the block's own grid, from its pads to
 the cell rails. The drop in the bumps, the package and the chip's wiring
-above the pads adds to it, so the chip's budget must hold both. In run R4's
-sign-off, at 70.4 mW from the workload simulation and 3 mW a macro, the
-block's own worst static drop is 9.99 mV on VDD (1.43% of 0.70 V) and
-9.65 mV on VSS (1.38%), in the spine's south half (map in
+above the pads adds to it, so the chip's budget must hold both. In run R7's
+sign-off, at 70.6 mW from the workload simulation and 3 mW a macro, the
+block's own worst static drop is 9.89 mV on VDD (1.41% of 0.70 V) and
+9.45 mV on VSS (1.35%), in the spine's south half (map in
 ``runs/ir_drop.png``). If the chip keeps 3% for the whole path,
-that leaves 1.57% of VDD and 1.62% of VSS for the bumps, the package and the
+that leaves 1.59% of VDD and 1.65% of VSS for the bumps, the package and the
 wiring above the pads. The figures are estimates, since the macros' power is
-the 3 mW that the sign-off configuration gives them. R3 read 1.42% and
+the 3 mW that the sign-off configuration gives them. R4 read 1.43% and
 1.38%.
 
 Timing budgets
@@ -123,9 +123,9 @@ Clocks and resets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the block
 synchronizes everything that crosses between them. The table gives the
-insertion delay of each clock from its pin to the register clock pins on R4,
+insertion delay of each clock from its pin to the register clock pins on R7,
 from the own clock report (``make clock-report``) on sign-off's extraction
-(mean over the registers), the range of rising edges that R4's timing models
+(mean over the registers), the range of rising edges that R7's timing models
 carry in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 the earliest and latest register on a port path against the clock's mean,
 which sign-off holds to 5% of the period on ASAP7.
@@ -133,26 +133,29 @@ which sign-off holds to 5% of the period on ASAP7.
 ============  ======  ==============  =================  =======================
 Clock         Corner  Mean insertion  Model range        Port registers
 ============  ======  ==============  =================  =======================
-``clk``       SS      342.0 ps        251.1 - 388.4 ps   -34.0 to +12.1 ps
-``clk``       TT      257.6 ps        192.6 - 295.1 ps   -24.5 to +9.8 ps
-``clk``       FF      209.8 ps        159.5 - 241.7 ps   -19.5 to +8.7 ps
-``ring_clk``  SS      272.0 ps        228.4 - 306.2 ps   -12.9 to +50.0 ps
-``ring_clk``  TT      210.3 ps        173.2 - 240.0 ps   -19.9 to +38.1 ps
-``ring_clk``  FF      175.6 ps        135.4 - 202.1 ps   -29.7 to +31.4 ps
+``clk``       SS      416.7 ps        354.9 - 492.8 ps   -37.0 to +19.4 ps
+``clk``       TT      315.5 ps        264.9 - 370.9 ps   -28.2 to +15.7 ps
+``clk``       FF      258.1 ps        215.1 - 303.7 ps   -23.7 to +13.8 ps
+``ring_clk``  SS      284.3 ps        234.0 - 367.8 ps   -11.8 to +73.5 ps
+``ring_clk``  TT      219.4 ps        184.5 - 283.1 ps   -13.5 to +56.6 ps
+``ring_clk``  FF      182.6 ps        153.3 - 236.4 ps   -23.7 to +46.8 ps
 ============  ======  ==============  =================  =======================
 
-The earliest ``clk`` port register at SS is
-``g_lane[5].u_lane.active.operand_plain[5]``, the first flip-flop of scan
-chain 7. The own report names only the register farthest from the mean, so the
-latest one (+12.1 ps at SS) is not named for R4. The ring's input stage is
-clocked from a short branch at the ``ring_clk`` pin, which the tree stage
-leaves about 10 ps ahead of the ring's mean at SS, because routing speeds up
-the ring tree's long wires more than that branch. The ``ring_clk`` registers
-on input paths lie between 6.1 ps before and 19.4 ps after the mean at SS, and
-the latest port register is ``u_ring.ring_out_data[0]`` on the output side.
-The eight macro clock pins lie between 329.3 and 345.6 ps at SS on the ``clk``
-tree (estimate, because the load of a macro clock pin comes from the
-typical-only SRAM model).
+The earliest ``clk`` port register at every corner is
+``g_lane[4].u_lane.active.operand_plain[3]``, the last flip-flop of scan
+chain 1, which drives ``scan_out[1]``. The latest at SS is
+``u_core_reset.sync_stage1`` on the input side. Each clock port drives a
+buffer halfway to its tree's root, which the tree stage places when the
+port's wire would make a slow edge (20 um from the ``clk`` pin and 59 um from
+the ``ring_clk`` pin on R7), so the insertion delays include it. The ring's
+input stage is clocked from a short branch at the ``ring_clk`` pin, which the
+tree stage leaves about 10 ps ahead of the ring's mean at SS, because
+routing speeds up the ring tree's long wires more than that branch. The
+``ring_clk`` registers on input paths lie between 11.1 ps before and 3.4 ps
+after the mean at SS, and the latest port register is
+``u_ring.ring_out_data[4]`` on the output side. The eight macro clock pins
+lie between 363.5 and 433.9 ps at SS on the ``clk`` tree (estimate, because
+the load of a macro clock pin comes from the typical-only SRAM model).
 
 Both resets are asynchronous at the pin and synchronized inside, and each
 clock must run while its reset is held. The interface document (section
@@ -223,9 +226,10 @@ Hand-off views
 ``make views`` writes the views for the chip top from a routed database and
 its GDS into ``build/rgbd_odometry/views/``. ``VIEW_FROM`` names the folder
 that holds the database (``final.odb``, ``final.gds``, ``final.sdc``), by
-default the build's own, and that folder is only read. For R4:
+default the build's own, and that folder is only read. For R7 they were
+written from the build's own folder:
 
-    make views-check VIEW_FROM=<R4 build folder>/rgbd_odometry THREADS=2
+    make views views-check THREADS=2
 
 Every view that carries timing is written for the functional mode. The models
 and the parasitics come from the layout extracted with the platform's rules,
@@ -310,8 +314,8 @@ The timing models need some care at the top:
   the streams, 362 ps on the solver ports and 574 ps on the ring outputs.
 - The clock-to-output tables are indexed by the total load on the pin, and
   the model gives each output pin the capacitance of the block's own wire
-  from its driver to the pin, up to 17.1 fF on ``sums_data`` and 34.7 fF on
-  ``scan_out`` at SS. A timer at the top must count that pin capacitance
+  from its driver to the pin, up to 14.4 fF on ``sums_data`` and 29.3 fF on
+  ``scan_out`` in R7's SS model. A timer at the top must count that pin capacitance
   into the net's load, as OpenSTA does for the pins of a Liberty cell, or it
   reads the tables too fast by the delay of that wire's capacitance (about
   45 ps at SS for 17 fF).
@@ -391,8 +395,8 @@ latest arrival). The output spread is the model's clock-to-output less the
 shortest path to the same output with the early derate, which is how
 optimistic a hold check against the model can be.
 
-R4's result, from ``flow/views_timing.tcl`` on the views that ``make views
-views-check`` wrote with the scripts of commit e028a1e from R4's final
+R7's result, from ``flow/views_timing.tcl`` on the views that ``make views
+views-check`` wrote with the scripts of commit c894774 from R7's final
 database, at all three corners. Each cell is the worst difference, model less
 flat, in ps, with its port. Setup, hold and the clock tree agree to 0.0 ps at
 every corner.
@@ -400,36 +404,34 @@ every corner.
 ========  ======  =====  ============================  =======  =====  ==================
 Group     Corner  Arcs   Clock to output               Allowed  OCV    Output spread
 ========  ======  =====  ============================  =======  =====  ==================
-streams   SS      604    -0.5 (``ref_tready``)         11.4     +44.1  +402.6
-solver    SS      402    -2.2 (``sums_data[14]``)      12.0     +38.3  +299.6
-ring      SS      102    -1.2 (``ring_out_data[15]``)  11.8     +44.2  +375.2
+streams   SS      604    -0.5 (``ref_tready``)         11.6     +48.3  +405.6
+solver    SS      402    -2.0 (``sums_data[9]``)       12.0     +42.0  +228.2
+ring      SS      102    -1.6 (``ring_out_data[14]``)  11.7     +43.2  +391.3
 resets    SS      2      .                             .        .      .
-scan      SS      54     -12.0 (``scan_out[3]``)       3.1      +32.7  +47.0
-streams   TT      604    -0.5 (``ref_tready``)         7.8      +33.1  +305.5
-solver    TT      402    -2.9 (``sums_data[13]``)      8.1      +29.7  +248.3
-ring      TT      102    -1.1 (``ring_out_data[15]``)  8.1      +31.7  +255.0
+scan      SS      54     -11.6 (``scan_out[3]``)       3.1      +35.2  +53.1
+streams   TT      604    -0.5 (``ref_tready``)         8.0      +36.2  +303.9
+solver    TT      402    -2.3 (``sums_data[9]``)       8.1      +30.8  +195.5
+ring      TT      102    -1.4 (``ring_out_data[14]``)  8.0      +31.1  +268.5
 resets    TT      2      .                             .        .      .
-scan      TT      54     -12.2 (``scan_out[3]``)       2.3      +25.1  +31.3
-streams   FF      604    -0.5 (``ref_tready``)         5.8      +27.0  +252.7
-solver    FF      402    -3.4 (``sums_data[14]``)      6.0      +24.7  +217.0
-ring      FF      102    -1.0 (``ring_out_data[15]``)  6.0      +24.4  +182.7
+scan      TT      54     -11.8 (``scan_out[3]``)       2.3      +27.0  +35.8
+streams   FF      604    -0.5 (``ref_tready``)         5.9      +29.5  +248.9
+solver    FF      402    -2.6 (``sums_data[9]``)       6.0      +25.4  +175.3
+ring      FF      102    -1.3 (``ring_out_data[14]``)  6.0      +24.0  +194.9
 resets    FF      2      .                             .        .      .
-scan      FF      54     -12.3 (``scan_out[3]``)       2.0      +20.8  +22.4
+scan      FF      54     -11.9 (``scan_out[3]``)       2.0      +22.2  +26.2
 ========  ======  =====  ============================  =======  =====  ==================
 
-The check fails on R4, as it did on R1, R2b and R3: all 18 ``scan_out`` arcs at
-each corner are faster in the model than in flat timing, by 6.0 to 12.0 ps at
-SS, 6.4 to 12.2 ps at TT and 6.6 to 12.3 ps at FF, against allowances of 1.7 to
-3.1 ps. Each chain ends in a buffer that the global route's slew repair put
-in (a ``BUFx16f`` or ``BUFx24``), and that buffer drives its ``scan_out`` pin
-over the longest wires of the block (12 to 35 fF on R4), because the scan
-stitching connects the port to the last flip-flop's output and removes the
-port's buffer. The flat timer delays the 4 fF at the far end of that wire by
-the wire's resistance, which the model's table cannot carry. It stays a
-listed miss of release 1.0.1: a top that times ``scan_out`` in the
-functional mode from the models must add 13 ps, and the shift mode is timed
-flat anyway. Release 1.1 puts a buffer at each ``scan_out`` pin (ECO 1,
-``runs/eco1.rst``). The functional outputs agree within 3.4 ps.
+The check fails on R7, as it did on R1, R2b, R3 and R4: all 18 ``scan_out``
+arcs at each corner are faster in the model than in flat timing, by up to
+11.6 ps at SS, 11.8 ps at TT and 11.9 ps at FF, against allowances of 2.0 to
+3.1 ps. Each chain's end drives its ``scan_out`` pin over the longest wires
+of the block (10.5 to 29.3 fF in R7's SS model), because the scan stitching
+connects the port to the last flip-flop's output and removes the port's
+buffer. The flat timer delays the 4 fF at the far end of that wire by the
+wire's resistance, which the model's table cannot carry. It stays a listed
+miss: a top that times ``scan_out`` in the functional mode from the models
+must add 12 ps, and the shift mode is timed flat anyway. The functional
+outputs agree within 2.6 ps.
 
 The first views of R1 were written from constraints that kept
 ``set_load``. Their clock-to-output tables then carried the 4 fF twice, because
@@ -468,17 +470,16 @@ arcs in place of 36, the two new ones being ``pose_valid`` rise (model
 What was checked and what was not
 ---------------------------------
 
-On R4's database, with the scripts of commit e028a1e, we ran ``make views
+On R7's database, with the scripts of commit c894774, we ran ``make views
 views-check`` to its end: every step of ``make views``, the flat timing at SS,
 TT and FF and the comparison, which fails on the ``scan_out`` arcs only. The
 fault of ``make views-check-fault`` was run on R1's views, by hand with the
 target's own commands at SS and FF, because the target waits for a passing
-model check, and was not run on R3's or R4's. The sign-off and own-check
-figures are R4's.
+model check, and was not run on the later views. The sign-off and own-check
+figures are R7's.
 
-- DRC ran on 113 of the die's 564 windows, the sample that the sign-off
-  command draws by default, with 0 violations. The other windows were not
-  checked.
+- DRC ran on the sample of windows that the sign-off command draws by
+  default, with 0 violations. The other windows were not checked.
 - The eight macros are black boxes. The GDS holds empty cells for them, so
   DRC and LVS saw only their LEF pins, and their timing at every corner comes
   from the typical-only ``fakeram_256x128`` Liberty with a 10% derate. Any
@@ -489,7 +490,7 @@ figures are R4's.
   one extraction. The corners differ in their cells only. On R1 the views'
   SPEF equalled sign-off's extraction at every corner but for the date line
   and the escaping of bus brackets (the files were compared after removing
-  both). That comparison was not repeated on R3 or R4.
+  both). That comparison was not repeated on later runs.
 - The abstract was checked against the database, not tried at a chip top:
   no top-level placement, route or pin access ran with it.
 - The models were checked against flat timing of the same netlist and SPEF

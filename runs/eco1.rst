@@ -1,7 +1,7 @@
 ECO 1: port buffers and the clock tree's slow pins
 ==================================================
 
-ECO 1 is the change for release 1.1, made on release 1.0.1's final database
+ECO 1 was planned as the change for release 1.1, made on release 1.0.1's final database
 (run R4) the way a released block is changed: the RTL, constraints and flow
 scripts stay as they are, and ``eco/eco1.tcl`` edits a copy of the routed
 database. It mends two things that 1.0.1 still has. The chains' last
@@ -201,53 +201,15 @@ database failed as it must, on ``clkbuf_leaf_10_clk/A`` at 85.2 ps.
 What is open
 ------------
 
-Sign-off of E2b's layout
-------------------------
-
-A whole sign-off run of E2b's layout (``signoff run
-signoff/rgbd_odometry_eco1.toml -j 4``, without ``--record``) took 5,932 s
-and failed::
-
-    PASS  frozen       7 of 7 items passed, 586 s
-    PASS  slack        42 of 42 items passed, 2552 s
-    FAIL  routing      5 of 9 items passed, 5610 s
-    FAIL  drc          3 of 5 items passed, 5649 s
-    PASS  goals        5 of 5 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL rgbd_odometry_eco1 (not signed off): 27 passed; failed: routing, drc, record; not applicable: antenna, rebuilt, levels, faults
-
-Timing passed with setup +29.0 ps and hold +2.6 ps at SS (1.0.1: +0.29 ps),
-and the frozen check and every goal passed. 'record' had no row for the new
-configuration, as expected of a run without ``--record``. The routing check
-found 18 violations, every one between a net of the ECO and a net that it
-kept (ten ``Corner_Spacing`` on M3, four on M4, and four end-of-line rules
-on M4 beside ``clknet_3_7_1_ring_clk``), and the DRC deck found six of them
-(M3.S.6, M4.S.2) in the windows it sampled::
-
-    Corner Spacing/M3: clknet_leaf_25_ring_clk and eco1_net_sums_data_51_ at 246.267 111.450 um
-    Corner Spacing/M4: clknet_6_59_0_clk_regs and eco1_net_scan_out_1_ at 349.135 98.004 um
-    Lef58EolKeepOut/M4: clknet_3_7_1_ring_clk and eco1_net_sums_data_20_ at 268.749 109.308 um
-
-The router reported no violation in any window, so inside a window it did
-not hold the new wires to these rules against the other nets, which the
-window keeps as special wiring. E1b, the first use of the windowed round,
-passed routing on its 17 nets, so the round had not shown this before. We
-have not yet found which rules the router leaves out against special
-wiring, nor tried the fix. One way is to keep the other nets' shapes in
-the window as ordinary routed wires of fixed nets; another is a repair pass
-of the router on a window around each violation after the merge.
-
-What is open
-------------
-
-The ECO has no run of record yet, and its routed round leaves spacing
-violations against the nets it keeps, so release 1.1 cannot be signed off
-until that is mended. Then one ``make signoff`` of one commit from a clean
-checkout and ``make release`` must give release 1.1, with ``--record``
-writing the configuration's first row. The trials shared the machine, so
-their times are upper bounds. The ``except`` list of the frozen check names
-the trunk buffer ``wire3264`` as the trials' plan gave it; the flow repeats
-exactly, so a rebuild names it the same, and a build that did not would fail
-the frozen check rather than pass it. ``eco/eco1.tcl`` repeats the step
-procedure of ``flow/eco.tcl``, because the flow's scripts stay unchanged
-for this release.
+ECO 1 has no run of record, and release 1.1 became the status mend
+instead (``signoff.rst``, R5 to R7), so the ECO was set aside. Its scripts
+stay in ``eco/`` and run at commit 55682f9, where the Makefile includes
+``eco/eco1.mk``; make and CI no longer run them. Its routed round still
+leaves spacing violations against the nets it keeps. The flow's own ECO
+stage now checks its merged routing with the router's check and routes
+the offending nets again (R7), and ECO 1 would need the same step. The
+trials shared the machine, so their times are upper bounds. The
+``except`` list of the frozen check names the trunk buffer ``wire3264`` as
+the trials' plan gave it. ``eco/eco1.tcl`` repeats the step procedure of
+``flow/eco.tcl``, because the flow's scripts were to stay unchanged for
+that release.

@@ -479,3 +479,127 @@ and ended::
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+R5 and R6: the status mend, release 1.1
+---------------------------------------
+
+Commit 860c99d mends two faults of the status path in ``pass_sequencer``
+(``busy`` counted the cycle in which the first level is loaded, and a core
+reset cleared the status snapshot while the ring could still copy it), adds
+the SLVT cap to ``flow/report.tcl``, and lets the tree stage buffer a clock
+port's slow loads halfway along their wire. The RTL measures 112,648 cells
+at synthesis (``synth_units.txt``), 50 more than S3, for the hold-off
+counter of the status crossing.
+
+R5 is ``make gds power-sources`` in a fresh clone of commit dd3e1bb with an
+empty ``build/`` (the first attempt, at 860c99d, stopped in the tree stage
+on a buffer that ``insert_buffer`` had renamed), then ``make signoff`` in a
+fresh clone of b560c99 on the same folder, whose stamps left every layout
+stage as it was. Its layout stages took 6,982 s: detailed route 3,910 s at
+10 threads and 44.3 GB at its peak, 0 violations. The tree stage put a
+buffer on each clock port, 20 um from ``clk``'s pin and 59 um from
+``ring_clk``'s, and 32 long-wire buffers on 16 nets. OpenRCX in the ECO
+stage read SS setup -3.8 ps before the round and +8.5 ps after it, hold +6.5
+ps at SS and +5.7 ps at FF.
+
+Sign-off failed on port skew::
+
+    FAIL  clocks       15 of 16 items passed, 1846 s
+            fail port_skew/func/SS/clk: 0.061212 ns (at most 0.05), g_lane[4].u_lane.active.operand_plain[3]$_DFF_P_/CLK at 0.3522, mean 0.4134; 2 of 723 port registers over
+
+That register ends scan chain 1 and drives ``scan_out[1]``. The clock report
+on the global route's estimate had shown it at -60.2 ps. The tree stage's
+long-wire step had run once, so the loads of the buffers that it added were
+never looked at again. We did not trace the register's early edge to one
+net. The run was stopped
+after ``ir`` to give R6's detailed route the memory, so routing, gatesim,
+mutants, macros and record did not run on R5. Its own checks ran on the
+SPEF that sign-off had extracted and passed. The clock report read 50.0 ps
+at TT on ``clkbuf_wire_223255/A`` and 39.2 ps on the slowest register pin,
+where the global route's estimate had given 55.0 and 53.8 ps, so that
+estimate reads high on these long clock wires.
+
+Commit 37430d0 repeats the long-wire pass up to three times on the buffers
+that it added, at 42 ps instead of 50 (``CTS_MAX_SLEW``). On R5's placement
+the three passes treated 25, 6 and 1 nets, and the global route's estimate
+put the lane register at -39.6 ps and the slowest clock pin at 53.5 ps at
+TT.
+
+R6 is ``make signoff`` of commit 37430d0 in a fresh clone whose build
+folder held the checkpoints of that trial: synthesis through detailed
+placement from the first attempt at 860c99d, and the tree and global route
+stages of the trial itself, whose script and settings were those of
+37430d0, so the stamps left them as they were. ``make digests`` gave R5's
+and R6's checkpoints through detailed placement the same digests
+(``digests_R6.txt``). Detailed route took 3,606 s and 42.9 GB, 0
+violations, and OpenRCX read SS setup +13.0 ps and hold +5.8 ps after the
+ECO round, +7.2 ps of hold at FF. The ECO round rerouted 6 nets in a window.
+Sign-off passed every check but routing::
+
+    FAIL  routing      5 of 6 items passed, 2613 s
+            fail rules/Lef58EolKeepOut/M4: 3 in .../routing/violations.txt: u_sequencer._6721_ and u_sequencer._6752_ at 172.720 69.120 um, ...
+    SIGNOFF FAIL rgbd_odometry (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``u_sequencer._6721_`` was one of the six rerouted nets, and
+``u_sequencer._6752_`` was held in the window as special wiring, against
+which the router does not keep the end-of-line rules, so the ECO route had
+reported 0 violations. This is the cause that ECO 1's trial E2b met with
+144 nets (``eco1.rst``). The clock checks passed: the lane register at
+-37.0 ps at SS, the slowest register clock pin 35.3 ps at TT.
+
+Commit c894774 adds a route check to the ECO stage. After each merge,
+``flow/eco_check.tcl`` runs the router's own check (``drt::check_drc``) on
+the merged database in a box around the rerouted nets, where every net is
+ordinary wiring again. It keeps the markers that lie on a rerouted net a
+micron or more inside the box, since the check cuts shapes at the box's
+edge and marks them there, and the nets of those markers are routed again
+in a window, up to ``ECO_ROUTE_TRIES`` times. On R6's ECO database with the two
+nets above it found the three markers of sign-off and no other, in 25 s.
+
+R7 is ``make signoff`` of c894774 in a fresh clone on a copy of R6's build
+folder. The stamps left every stage through detailed route as it was, and
+the ECO stage ran again (614 s, 22.2 GB at its peak, in the check of the
+whole round's box)::
+
+    ECO check: 3 violations on rerouted nets, of 164 markers in the box; 2 nets to route again
+    ECO step check_1_1: 51 s, peak memory 21.2 GB
+    ECO route window: (120.97 63.40) to (178.28 74.54) um, 2 nets
+    ECO check: 0 violations on rerouted nets, of 28 markers in the box; 0 nets to route again
+
+Sign-off of R7 took 2,188 s at 14 jobs to its last check and ended::
+
+    PASS  ir           2 of 2 items passed, 1704 s
+    PASS  routing      6 of 6 items passed, 2188 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rgbd_odometry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+'record' wrote R7's figures to ``signoff.csv`` in place of R4's. The own
+checks are below.
+
+=====================================  ==============================================================  ==============================
+Item                                   R7                                                              R4
+=====================================  ==============================================================  ==============================
+setup, func, SS                        +13.0 ps, ``u_sequencer.sums_lane[1]`` to ``sums_data[38]``     +29.0 ps
+output setup, func, SS                 +39.6 ps, ``tgt_tready``                                        +35.6 ps
+hold, func, SS                         +6.0 ps, ``ring_in_data[12]`` to ``u_ring.header_hops[4]``      +0.29 ps
+hold, func, TT and FF                  +12.2 ps and +7.2 ps (FF on a scan input of ``g_lane[0]``)      +9.4 and +3.1 ps
+setup, shift, SS                       +755.2 ps                                                       +751.2 ps
+clock pin slew at TT                   35.3 ps, 0 of 15,796 pins over 60 ps                            39.7 ps
+port registers against clk's mean      -37.0 ps at SS (at most 50)                                     -34.0 ps
+slew and capacitance                   0 pins over (worst 229.6 ps, 11.3 fF)                           252.2 ps, 11.7 fF
+drop, VDD and VSS                      1.41% and 1.35% at 70.6 mW                                      1.43% and 1.38%
+cells, area, utilization               124,645 placed, 18,176 um2, 58.4%                               123,532, 18,094 um2, 58.2%
+bench, RTL simulation                  8 runs, 26 s                                                    48 s
+=====================================  ==============================================================  ==============================
+
+The own checks on R7 passed: the scan shift through every chain (9 chains,
+15,784 flops), the four-state check after reset, the Vt mix and
+utilization (SLVT 156 of 124,645 cells, lane loops +110.8 ps at SS), and
+the clock report, whose slowest clock tree pin at TT is 43.3 ps
+(``clkbuf_leaf_22_g_lane[7].u_lane.active.gclk_regs/A``). R7 took 3,748 s
+from ``make signoff`` to its last own check.
+
+The views were written from R7's database by ``make views views-check
+THREADS=2`` at c894774. The view checks pass, and the model check fails on
+the 54 ``scan_out`` arcs only, worst 11.9 ps at FF on ``scan_out[3]``
+(``doc/integration.rst``).
