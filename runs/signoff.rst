@@ -603,3 +603,20 @@ The views were written from R7's database by ``make views views-check
 THREADS=2`` at c894774. The view checks pass, and the model check fails on
 the 54 ``scan_out`` arcs only, worst 11.9 ps at FF on ``scan_out[3]``
 (``doc/integration.rst``).
+
+Release run on R7
+~~~~~~~~~~~~~~~~~
+
+``make release`` ran on R7's layout in the same clone after ``make signoff``
+and compared its figures with R7's record. It took 2,639 s at 14 jobs, with
+CI sharing the machine, and ended::
+
+    PASS  routing      6 of 6 items passed, 2639 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What went unchecked in R7: no build of c894774 started from an empty build
+folder, DRC ran on the command's sample of windows, the macros are black
+boxes with a typical-only timing model, and the corners share one set of
+extraction rules.

@@ -115,8 +115,11 @@ stamps found every earlier stage's inputs unchanged and left it as it was,
 so R7's stages from the ECO stage on ran at c894774 and the earlier ones
 are those that c894774 builds. R5 and R6 gave the same digest for every
 checkpoint through detailed placement. A rebuild of c894774 from an empty
-build folder has not been made.
-`make release` on R7's layout had not ended at this commit.
+build folder has not been made. Its sign-off run with the
+release bars (`make release`, which compares its figures with R7's record)
+ran on R7's layout after `make signoff` and ended `SIGNOFF PASS
+rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` in 2,639 s at 14 jobs.
 
 Against release 1.0.1 the RTL changed in the status path of
 `pass_sequencer` only (commit 860c99d). The tree stage now buffers a clock
@@ -148,7 +151,9 @@ machine: synthesis through detailed placement 435 s and the tree stage
 637 s (R5), global route 1,189 s (R6's trial), detailed route 3,606 s at 10
 threads and 42.9 GB at its peak (R6), the ECO stage 614 s (22.2 GB at its
 peak, in its route check), finish and GDS 247 s, the sign-off run about
-2,600 s at 14 jobs and the own checks about 480 s (R7).
+2,600 s at 14 jobs and the own checks about 480 s (R7). The release run
+took 2,639 s and the views with their checks about 25 minutes at 2
+threads, both beside other runs.
 
 Release 1.0.1 is the layout of run R4, one `make signoff` of commit e028a1e
 on a clean checkout (`runs/rebuild.rst`, `runs/digests_R4.txt`), signed off
@@ -166,6 +171,11 @@ Release 1.1 does not need it, and make and CI no longer run it.
 
 ## Open
 
+- Release 1.1 (R7) was not built from an empty build folder. Its stages
+  through detailed route are those of R5 and R6, which the stamps left in
+  place because their inputs are unchanged at c894774, and R5's and R6's
+  digests agree through detailed placement. One `make signoff` of c894774
+  or later from an empty build folder has not been made.
 - The timing-model check (`make views-check`) fails on the 54 `scan_out`
   arcs of release 1.1 (R7), as on R4, R3 and R1: the models are up to
   11.9 ps faster than flat timing. Each chain's end drives its pin
@@ -200,7 +210,7 @@ Release 1.1 does not need it, and make and CI no longer run it.
   typical-only SRAM model.
 - Three mutation survivors stand, each with a proof in `tb/README.rst`.
 - CI (`.ci/run` on a clean clone with an empty build folder and an empty
-  HOME) passed in 890 s on commit b560c99. Later commits change the tree and
-  ECO stages, which CI does not run, and documents. It runs the model tests, sign-off's function checks, the
+  HOME) passed in 974 s on commit 9bae71b, with a release run sharing the
+  machine. Later commits change documents and records only. It runs the model tests, sign-off's function checks, the
   status snapshot assertion, the flow through global placement, the early
   sign-off checks and the floorplan fault check.
