@@ -20,23 +20,17 @@ in `runs/`.
 
 ## Status
 
-**Release 1.1 is signed off.** It is the layout of run R7, one `make signoff`
-of commit c894774 on a clean checkout, which ended `SIGNOFF PASS
-rgbd_odometry: 28 passed` with `signoff/pending` empty and every
-project check passing (`runs/signoff.rst`). Against release 1.0.1 (run R4)
-it mends two faults of the status register: a read at the start of an
-alignment could pair busy with the previous alignment's level and
-iteration, and a core reset changed the status snapshot while the ring
-could still copy it. It also fails the Vt report above the SLVT cap,
-buffers the clock ports' long wires in the tree stage, and checks the ECO
-round's routing before the merge is kept. R7's build folder held the
-checkpoints through detailed route of run R6 (commit 37430d0), which its
-stamps left as they were (see Release).
+**Release 1.1 is not signed off.** Sign-off is one `make signoff` of a
+commit from a clean checkout that ends `SIGNOFF PASS` with `signoff/pending`
+empty and every project check passing, and no such run of release 1.1 has
+ended yet. Run R7 passed sign-off on a build folder whose checkpoints
+through detailed route were made by earlier runs, so it does not count
+(`runs/signoff.rst`).
 
 **The RTL is frozen** at commit 860c99d (synthesis 112,648 cells), so an RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit. The run history is in `runs/README.rst`. The figures
-below are R7's, release 1.1.
+below are R7's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -105,34 +99,16 @@ committed test cases.
 
 ## Release
 
-Release 1.1 is the layout of run R7 (record in `runs/signoff.csv`, stage
-digests through detailed placement in `runs/digests_R6.txt`). R7 is `make
-signoff` of commit c894774 in a fresh clone whose build folder was a copy of
-run R6's. R6 is `make signoff` of commit 37430d0 in a fresh clone whose
-build folder held the checkpoints through global route of a trial of that
-commit's tree stage (run R5's folder, made at 860c99d). In each case the
-stamps found every earlier stage's inputs unchanged and left it as it was,
-so R7's stages from the ECO stage on ran at c894774 and the earlier ones
-are those that c894774 builds. R5 and R6 gave the same digest for every
-checkpoint through detailed placement. A rebuild of c894774 from an empty
-build folder has not been made. Its sign-off run with the
-release bars (`make release`, which compares its figures with R7's record)
-ran on R7's layout after `make signoff` and ended `SIGNOFF PASS
-rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` in 2,639 s at 14 jobs.
+Release 1.1 is built from commit 5224bb9 or any later commit: check it out
+into a folder with an empty `build/`, run `make signoff`, then `make release`
+and `make views views-check`. Its RTL differs from release 1.0.1 in the
+status path of `pass_sequencer` only (commit 860c99d). The layout of run R7,
+made from the same inputs, is the one that the figures above describe, and
+`runs/signoff.csv` is its record, against which `make release` compares.
 
-Against release 1.0.1 the RTL changed in the status path of
-`pass_sequencer` only (commit 860c99d). The tree stage now buffers a clock
-port's slow loads halfway along their wire and repeats its long-wire pass
-up to three times at 42 ps, the ECO stage checks the routing around the
-nets that its round rerouted and routes the nets of any violation again,
-and `flow/report.tcl` fails above the SLVT cap. The layout differs from
-R4's in every stage from synthesis on, with setup +13.0 ps (R4 +29.0)
-and hold +6.0 ps at SS (R4 +0.29).
-
-The hand-off views of 1.1 are written from R7's database by `make views`,
-and their checks are in `doc/integration.rst`. `make views-check` fails on
-the 54 `scan_out` arcs, as it did on every release (see Open).
+The hand-off views are written from the final database by `make views`, and
+their checks are in `doc/integration.rst`. `make views-check` fails on the
+54 `scan_out` arcs (see Open).
 
 | View | File in `build/rgbd_odometry/views/` |
 |---|---|
@@ -143,39 +119,15 @@ the 54 `scan_out` arcs, as it did on every release (see Open).
 | Timing models at SS, TT and FF | `rgbd_odometry_ss.lib`, `rgbd_odometry_tt.lib`, `rgbd_odometry_ff.lib` |
 | Parasitics at SS, TT and FF | `rgbd_odometry_ss.spef`, `rgbd_odometry_tt.spef`, `rgbd_odometry_ff.spef` |
 
-To rebuild release 1.1, check out c894774 or a later commit into a folder
-with an empty `build/` and run `make signoff`, then `make release` and
-`make views views-check`. The stages of R7's
-layout took about 2 hours 50 minutes in all, with other runs sharing the
-machine: synthesis through detailed placement 435 s and the tree stage
-637 s (R5), global route 1,189 s (R6's trial), detailed route 3,606 s at 10
-threads and 42.9 GB at its peak (R6), the ECO stage 614 s (22.2 GB at its
-peak, in its route check), finish and GDS 247 s, the sign-off run about
-2,600 s at 14 jobs and the own checks about 480 s (R7). The release run
-took 2,639 s and the views with their checks about 25 minutes at 2
-threads, both beside other runs.
-
-Release 1.0.1 is the layout of run R4, one `make signoff` of commit e028a1e
-on a clean checkout (`runs/rebuild.rst`, `runs/digests_R4.txt`), signed off
-with 28 checks passed and by `make release` with 29. To rebuild it, check
-out e028a1e into a folder with an empty `build/` and run `make signoff`,
-then `make views views-check` and `make release`. Release 1.0 (run R3,
-sign-off at f51d1e8) stays in the history and cannot be rebuilt from a
-clean checkout.
-
-ECO 1 (`eco/`, `eco/rgbd_odometry_eco1.toml`) buffers the ports at their
-pins and mends the ring_clk trunk's slow pin on release 1.0.1's final
-database. It runs at commit 55682f9 (`make eco1`, and `make signoff` there),
-where its trial on R4 failed sign-off's routing check (`runs/eco1.rst`).
-Release 1.1 does not need it, and make and CI no longer run it.
+Release 1.0.1 (run R4) is rebuilt the same way from commit e028a1e.
+ECO 1 (`eco/`) buffers the ports at their pins on release 1.0.1's final
+database and runs at commit 55682f9 (`make eco1`, then `make signoff`).
+Release 1.1 does not need it, and make and CI do not run it.
 
 ## Open
 
-- Release 1.1 (R7) was not built from an empty build folder. Its stages
-  through detailed route are those of R5 and R6, which the stamps left in
-  place because their inputs are unchanged at c894774, and R5's and R6's
-  digests agree through detailed placement. One `make signoff` of c894774
-  or later from an empty build folder has not been made.
+- Release 1.1 is not signed off until one `make signoff` of it from a clean
+  checkout passes (run R8, commit 5224bb9, has not ended).
 - The timing-model check (`make views-check`) fails on the 54 `scan_out`
   arcs of release 1.1 (R7), as on R4, R3 and R1: the models are up to
   11.9 ps faster than flat timing. Each chain's end drives its pin
