@@ -3,11 +3,10 @@ Integration notes
 
 ``rgbd_odometry`` is delivered as a hard macro for the chip top. It abuts the
 depth ISP on its south edge and the pose solver on its north edge, and it sits
-on the register ring between its west and east neighbours. The figures below
-come from run R7 (release 1.1, commit c894774), where a section names R7.
-Sections that name R1 (layout at commit 2291d72) keep that run's figures,
-which R7 has not replaced yet. Every figure taken from a
-database is made again by ``make views views-check`` on it.
+on the register ring between its west and east neighbours. Every measured
+figure in these notes comes from run R8 (release 1.1, commit 5224bb9), from
+its build folder and its sign-off run. The figures taken from a database are
+made again by ``make views views-check`` on it.
 
 The block's sign-off state is given in the README, and any open item is
 listed in ``signoff/pending``.
@@ -23,9 +22,8 @@ shape is 0.024 um wide and reaches 0.084 um into the block (``clk`` 0.192 um).
 
 The table gives where each group of pins lies along its edge, as pin centres
 measured from the south-west corner (x along the north and south edges, y
-along the west and east edges). It was read from R1's abstract and database by
-the view checks (``checks.txt``), which also confirm that the two agree, and
-R7's view checks give the same places.
+along the west and east edges). It is read from the abstract, and the view
+checks (``checks.txt``) confirm that the abstract and the database agree.
 
 ===========  =============================================  ====  ===============  ===================
 Edge         Ports                                          Pins  Place (um)       Neighbour
@@ -72,21 +70,20 @@ includes. Every bump over the block is a supply bump. If the chip cannot
 place its bumps this way, the bump plan and the feed points must be revised
 together and the block's drop check run again before the block is accepted.
 
-At the 66 mW of the design review's estimate, each of the 14 VDD bumps
-carries about 6.7 mA at 0.70 V (estimate, since it rests on the typical-only
-SRAM model and an assumed activity).
+Sign-off puts the block's power at 70.6 mW at TT, from the activity of the
+testbench's workload run, with 3 mW added on each macro. At that power each
+of the 14 VDD bumps carries about 7.2 mA at 0.70 V.
 
 The specification's 3% a rail covers the block's own grid, from its pads to
 the cell rails. The drop in the bumps, the package and the chip's wiring
-above the pads adds to it, so the chip's budget must hold both. In run R7's
-sign-off, at 70.6 mW from the workload simulation and 3 mW a macro, the
-block's own worst static drop is 9.89 mV on VDD (1.41% of 0.70 V) and
-9.45 mV on VSS (1.35%), in the spine's south half (map in
-``runs/ir_drop.png``). If the chip keeps 3% for the whole path,
-that leaves 1.59% of VDD and 1.65% of VSS for the bumps, the package and the
-wiring above the pads. The figures are estimates, since the macros' power is
-the 3 mW that the sign-off configuration gives them. R4 read 1.43% and
-1.38%.
+above the pads adds to it, so the chip's budget must hold both. The block's
+own worst static drop is 9.89 mV on VDD (1.41% of 0.70 V) and 9.45 mV on VSS
+(1.35%), in the spine's south half (map in ``runs/ir_drop.png``). If the
+chip keeps 3% for the whole path, that leaves 1.59% of VDD and 1.65% of VSS
+for the bumps, the package and the wiring above the pads. The power, the
+bump current and the drop are estimates, because the macros' power is only
+what their typical-only Liberty and the sign-off configuration's 3 mW give
+them.
 
 Timing budgets
 --------------
@@ -123,12 +120,12 @@ Clocks and resets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the block
 synchronizes everything that crosses between them. The table gives the
-insertion delay of each clock from its pin to the register clock pins on R7,
-from the own clock report (``make clock-report``) on sign-off's extraction
-(mean over the registers), the range of rising edges that R7's timing models
-carry in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
-the earliest and latest register on a port path against the clock's mean,
-which sign-off holds to 5% of the period on ASAP7.
+insertion delay of each clock from its pin to the register clock pins, from
+the own clock report (``make clock-report``) on sign-off's extraction (mean
+over the registers), the range of rising edges that the timing models carry
+in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
+earliest and latest register on a port path against the clock's mean, which
+sign-off holds to 5% of the period on ASAP7.
 
 ============  ======  ==============  =================  =======================
 Clock         Corner  Mean insertion  Model range        Port registers
@@ -146,13 +143,16 @@ The earliest ``clk`` port register at every corner is
 chain 1, which drives ``scan_out[1]``. The latest at SS is
 ``u_core_reset.sync_stage1`` on the input side. Each clock port drives a
 buffer halfway to its tree's root, which the tree stage places when the
-port's wire would make a slow edge (20 um from the ``clk`` pin and 59 um from
-the ``ring_clk`` pin on R7), so the insertion delays include it. The ring's
-input stage is clocked from a short branch at the ``ring_clk`` pin, which the
-tree stage leaves about 10 ps ahead of the ring's mean at SS, because
-routing speeds up the ring tree's long wires more than that branch. The
-``ring_clk`` registers on input paths lie between 11.1 ps before and 3.4 ps
-after the mean at SS, and the latest port register is
+port's wire would make a slow edge (about 19 um from the ``clk`` pin and
+59 um from the ``ring_clk`` pin), so the insertion delays include it.
+
+The ring's input stage is clocked from a short branch at the ``ring_clk``
+pin. The tree stage adds delay buffers to that branch until it comes within
+about 10 ps (``CTS_ENTRY_LEAD``) of the ring's mean at SS, and leaves it that
+early because routing speeds up the ring tree's long wires more than the
+branch. At the end of the tree stage it was 15.1 ps ahead, and after routing
+the ``ring_clk`` registers on input paths lie between 11.1 ps before and
+3.4 ps after the mean at SS. The latest ``ring_clk`` port register is
 ``u_ring.ring_out_data[4]`` on the output side. The eight macro clock pins
 lie between 363.5 and 433.9 ps at SS on the ``clk`` tree (estimate, because
 the load of a macro clock pin comes from the typical-only SRAM model).
@@ -190,10 +190,10 @@ next pose. We count 32 turnarounds rather than the 31 waits between frames, so
 the bound also covers the first pose and the transfers themselves (32 sums
 beats and 6 pose beats, under 40 ns an iteration).
 
-At R1's measured 6.07 cycles a pixel (sign-off's bench figure) an alignment
-takes 9.90 ms, and the bound would be about 212 us. The integration should
-hold to 200 us, because the limit, not the measurement, is what the design is
-held to.
+At the measured 6.0674 cycles a pixel (sign-off's bench figure) an
+alignment takes 9.90 ms, and the bound would be about 212 us. The integration
+should hold to 200 us, because the limit, not the measurement, is what the
+design is held to.
 
 Scan
 ----
@@ -203,22 +203,20 @@ is high. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``, and
 no chain mixes clocks. ``scan_out`` bit i ends chain i. The chip's scan
 controller holds ``scan_en`` and ``scan_mode`` low in functional mode. The
 chains are built from ``SDFHx*`` flip-flops, whose only output is inverted, so
-a chain of odd length inverts the pattern. R1's chains, from its scan report
-and the project's shift simulation of the final netlist (``make
-scan-shift``):
+a chain of odd length inverts the pattern. The chains, from the scan report
+(``reports/scan_chains.txt``) and the project's shift simulation of the final
+netlist (``make scan-shift``):
 
 =======  ============  =====  ==============
 Chain    Clock         Flops  Polarity
 =======  ============  =====  ==============
-0 to 2   ``clk``       1,871  inverted
-3        ``clk``       1,872  not inverted
-4 to 6   ``clk``       1,871  inverted
-7        ``clk``       1,872  not inverted
+0 to 7   ``clk``       1,872  not inverted
 8        ``ring_clk``  808    not inverted
 =======  ============  =====  ==============
 
-A full load takes 1,872 shifts, 18.7 us at 10 ns. The chain lengths and
-polarities change with every layout, so R2's scan report replaces this table.
+A full load takes 1,872 shifts, 18.7 us at 10 ns. The chain lengths, and so
+the polarities, can change with any new layout, so the test patterns must be
+made from the scan report of the delivered layout.
 
 Hand-off views
 --------------
@@ -226,8 +224,8 @@ Hand-off views
 ``make views`` writes the views for the chip top from a routed database and
 its GDS into ``build/rgbd_odometry/views/``. ``VIEW_FROM`` names the folder
 that holds the database (``final.odb``, ``final.gds``, ``final.sdc``), by
-default the build's own, and that folder is only read. For R7 they were
-written from the build's own folder:
+default the build's own, and that folder is only read. The delivered views
+were written from the build's own folder:
 
     make views views-check THREADS=2
 
@@ -280,24 +278,24 @@ with propagated clocks.
        (``-reference_pin``), so they hold for this netlist only. They keep
        the drivers and loads of the port budgets.
 
-R1's database names each bit of a bus port as a port of its own
-(``pose_data\[0\]``), because its synthesis still split the ports. A view
-with such names links to no netlist that connects the buses of the RTL, so
-``make views`` first renames every such port and its net to a bus bit
-(``pose_data[0]``) in a copy of the database. The flow keeps the bus ports
-since commit 3a50e6c, so on R2 the rename finds nothing to do. The GDS pin
-labels already read as bus bits.
+``make views`` first renames, in a copy of the database, any port that holds
+one bit of a bus under an escaped name of its own (``pose_data\[0\]``) to a
+bus bit (``pose_data[0]``), together with its net, because a view with such
+names links to no netlist that connects the buses of the RTL. Synthesis
+keeps the bus ports, so the rename finds none. The GDS pin labels read as
+bus bits.
 
 The timing models need some care at the top:
 
 - A model is written in a session with only its own corner loaded. With
-  several corners loaded, the fast model took the slow corner's
-  clock-to-output delays, which hides hold misses at the top.
+  several corners loaded, the fast model takes the slow corner's
+  clock-to-output delays, which would hide hold misses at the top.
 - The constraints for the models leave out ``set_driving_cell``, because
-  ``write_timing_model`` counts the clock port's driver (about 25 ps) into
-  every arc, and ``set_load``, because the writer sets the load aside only
-  after the parasitics were reduced with it (see Model against flat timing).
-  The top times the block's pins with its own drivers and loads.
+  ``write_timing_model`` counts the clock port's driver into every arc. They
+  also leave out ``set_load``, because the writer sets the load aside only
+  after the parasitics were reduced with it, so the clock-to-output tables
+  would count the load twice. The top times the block's pins with its own
+  drivers and loads.
 - ``write_timing_model`` sets port delays, loads and derates aside. The
   models therefore carry no on-chip variation and no clock uncertainty, and
   the top must apply its own. The OCV column below shows what the 5% derates
@@ -309,16 +307,17 @@ The timing models need some care at the top:
 - Each output has one clock-to-output delay a corner, from its longest path.
   A hold check at the top against the model is therefore optimistic by the
   spread between the shortest and the longest path to that output, and
-  needs a margin or flat timing. On R1 at SS the model's clock-to-output
-  exceeds the shortest derated path to the same output by up to 420 ps on
-  the streams, 362 ps on the solver ports and 574 ps on the ring outputs.
+  needs a margin or flat timing. The output spread in the table under Model
+  against flat timing gives that amount for each group.
 - The clock-to-output tables are indexed by the total load on the pin, and
   the model gives each output pin the capacitance of the block's own wire
   from its driver to the pin, up to 14.4 fF on ``sums_data`` and 29.3 fF on
-  ``scan_out`` in R7's SS model. A timer at the top must count that pin capacitance
-  into the net's load, as OpenSTA does for the pins of a Liberty cell, or it
-  reads the tables too fast by the delay of that wire's capacitance (about
-  45 ps at SS for 17 fF).
+  ``scan_out`` in the SS model. A timer at the top must count that pin
+  capacitance into the net's load, as OpenSTA does for the pins of a Liberty
+  cell, or it reads the tables too fast by the delay of that wire's
+  capacitance. For example, the SS model gives ``sums_data[11]`` (14.4 fF of
+  its own) a rising clock-to-output delay about 37 ps longer at 18.4 fF than
+  at 4 fF.
 - ``scan_en`` and ``scan_mode`` have no arcs, since the functional mode holds
   them by case analysis. The shift mode is timed flat, from the netlist, the
   SPEF and ``rgbd_odometry_shift.sdc``.
@@ -349,11 +348,6 @@ against the database and writes ``checks.txt`` beside them:
   read. The FF model must be faster than the SS model by at least half the
   speed-up of its own clock tree.
 
-Before this release the checks compared the abstract's pins by name and
-layer only and looked for supply shapes on M8 and M9 and an obstruction on M1
-to M7. The rectangles of the pins, the straps and the outline, and the full
-blockage, are new.
-
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -362,7 +356,9 @@ hand-off netlist and its SPEF at the same corner. ``flow/views_flat.tcl``
 times the netlist in one OpenROAD session a corner, from the same
 constraints as the model with the 4 fF load of the port budgets on every
 output, and ``flow/views_timing.tcl`` then compares the figures with the
-Liberty files and writes ``model_check.txt``.
+Liberty files and writes ``model_check.txt``. When the check fails, make
+deletes ``model_check.txt``, and the same lines remain in
+``logs/views_timing.log``.
 
 The flat figures are taken as the model writer defines its arcs, without
 derates and without uncertainty. For every input edge, each register check
@@ -395,11 +391,9 @@ latest arrival). The output spread is the model's clock-to-output less the
 shortest path to the same output with the early derate, which is how
 optimistic a hold check against the model can be.
 
-R7's result, from ``flow/views_timing.tcl`` on the views that ``make views
-views-check`` wrote with the scripts of commit c894774 from R7's final
-database, at all three corners. Each cell is the worst difference, model less
-flat, in ps, with its port. Setup, hold and the clock tree agree to 0.0 ps at
-every corner.
+The result at all three corners is given below. Each cell is the worst
+difference, model less flat, in ps, with its port. Setup, hold and the clock
+tree agree to 0.0 ps at every corner.
 
 ========  ======  =====  ============================  =======  =====  ==================
 Group     Corner  Arcs   Clock to output               Allowed  OCV    Output spread
@@ -421,40 +415,21 @@ resets    FF      2      .                             .        .      .
 scan      FF      54     -11.9 (``scan_out[3]``)       2.0      +22.2  +26.2
 ========  ======  =====  ============================  =======  =====  ==================
 
-The check fails on R7, as it did on R1, R2b, R3 and R4: all 18 ``scan_out``
-arcs at each corner are faster in the model than in flat timing, by up to
-11.6 ps at SS, 11.8 ps at TT and 11.9 ps at FF, against allowances of 2.0 to
-3.1 ps. Each chain's end drives its ``scan_out`` pin over the longest wires
-of the block (10.5 to 29.3 fF in R7's SS model), because the scan stitching
-connects the port to the last flip-flop's output and removes the port's
-buffer. The flat timer delays the 4 fF at the far end of that wire by the
-wire's resistance, which the model's table cannot carry. It stays a listed
-miss: a top that times ``scan_out`` in the functional mode from the models
-must add 12 ps, and the shift mode is timed flat anyway. The functional
-outputs agree within 2.6 ps.
+The check fails on the ``scan_out`` arcs only. All 18 of them at each corner
+are faster in the model than in flat timing, by up to 11.6 ps at SS, 11.8 ps
+at TT and 11.9 ps at FF, against allowances of 1.7 to 3.1 ps. Each chain's
+end drives its ``scan_out`` pin over the longest wires of the block (10.5 to
+29.3 fF in the SS model), because the scan stitching connects the port to
+the last flip-flop's output and removes the port's buffer. The flat timer
+delays the 4 fF at the far end of that wire by the wire's resistance, which
+the model's table cannot carry. It stays a listed miss. A top that times
+``scan_out`` in the functional mode from the models must add 12 ps, and the
+shift mode is timed flat anyway. The functional outputs agree within 2.6 ps.
 
-The first views of R1 were written from constraints that kept
-``set_load``. Their clock-to-output tables then carried the 4 fF twice, because
-the writer sets the load aside only after the parasitics were reduced with
-it. Read at 4 fF plus the pin's capacitance, they were 8 to 13 ps slower than
-flat timing at SS on every functional output group (``ref_tready`` +11.0,
-``sums_data[55]`` +12.8, ``ring_out_valid`` +11.7), and matched flat timing
-exactly when read at the pin's capacitance alone. The model constraints now
-leave out ``set_load`` as well, and the table above is from the models written
-that way.
-
-=============================  ==================  ==================
-Clock to output at SS          Before (with load)  After (without)
-=============================  ==================  ==================
-streams, worst                 +11.0 ps            -0.5 ps
-solver, worst                  +12.8 ps            -2.1 ps
-ring, worst                    +11.7 ps            -1.3 ps
-=============================  ==================  ==================
-
-Run times on R1 at two threads: the model sessions took 356 s (SS) and 387 s
-(FF) with 2.4 GB at most, the flat sessions 577 s (SS) and 665 s (FF) with
-2.2 GB, the view checks about 35 s with 1 GB, and the comparison under a
-second in ``tclsh``.
+At two threads, beside the release run, the model sessions took 157 s (SS),
+153 s (TT) and 160 s (FF) with 2.7 GB at most, the flat sessions 259 s (SS),
+191 s (TT) and 197 s (FF) with 2.2 GB, the view checks 28 s with 1.2 GB, and
+the comparison 0.6 s in ``tclsh``.
 
 A deliberate fault shows that the check rejects a bad model:
 ``make views-check-fault`` links the views into ``build/rgbd_odometry/views_fault``,
@@ -462,24 +437,24 @@ shifts both tables of the setup arc of ``pose_valid`` in the SS model by
 +50 ps and moves the abstract's pin ``sums_data[5]`` by one track (0.192 um),
 with ``scripts/views_fault.py``. The model check must fail and name
 ``pose_valid``, and the view checks must fail and name ``sums_data[5]``.
-On R1 the model check already fails on the ``scan_out`` arcs, so the fault
-run was judged by its naming: with the shifted model it reported 38 failing
-arcs in place of 36, the two new ones being ``pose_valid`` rise (model
-48.3 ps, flat -1.7 ps) and fall (32.4 against -17.6 ps) at SS.
+The target runs only after a passing model check, so while the ``scan_out``
+arcs fail it must be run by hand with its own commands and judged by the
+arcs that it names.
 
 What was checked and what was not
 ---------------------------------
 
-On R7's database, with the scripts of commit c894774, we ran ``make views
-views-check`` to its end: every step of ``make views``, the flat timing at SS,
-TT and FF and the comparison, which fails on the ``scan_out`` arcs only. The
-fault of ``make views-check-fault`` was run on R1's views, by hand with the
-target's own commands at SS and FF, because the target waits for a passing
-model check, and was not run on the later views. The sign-off and own-check
-figures are R7's.
+We ran ``make views views-check`` to its end on the run's database, with the
+scripts of its commit: every step of ``make views``, the flat timing at SS,
+TT and FF and the comparison, which fails on the ``scan_out`` arcs only.
+The fault of ``make views-check-fault`` was run on R1's views only (layout at
+commit 2291d72), by hand with the target's own commands at SS and FF, and
+not on the views of any later run.
 
-- DRC ran on the sample of windows that the sign-off command draws by
-  default, with 0 violations. The other windows were not checked.
+- DRC ran on 113 of the die's 564 windows, the sample that the sign-off
+  command draws by default, and passed. The other windows were not checked,
+  and the 70,589 markers in the 16 rules that stock blocks also break were
+  not judged.
 - The eight macros are black boxes. The GDS holds empty cells for them, so
   DRC and LVS saw only their LEF pins, and their timing at every corner comes
   from the typical-only ``fakeram_256x128`` Liberty with a 10% derate. Any
@@ -487,10 +462,11 @@ figures are R7's.
   the macros' power is therefore an estimate. No port arc of the models
   starts or ends at a macro (the model check lists any that does).
 - ASAP7 has one set of extraction rules, so the SS, TT and FF parasitics are
-  one extraction. The corners differ in their cells only. On R1 the views'
-  SPEF equalled sign-off's extraction at every corner but for the date line
-  and the escaping of bus brackets (the files were compared after removing
-  both). That comparison was not repeated on later runs.
+  one extraction. The corners differ in their cells only. The views' SPEF
+  of each corner equals sign-off's extraction of the same corner byte for
+  byte once the date line is removed. Both write the bus brackets of
+  internal nets escaped (``cfg\[0\]``) and those of ports plain
+  (``pose_data[0]``), so normalising the escaping changed nothing.
 - The abstract was checked against the database, not tried at a chip top:
   no top-level placement, route or pin access ran with it.
 - The models were checked against flat timing of the same netlist and SPEF

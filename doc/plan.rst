@@ -253,10 +253,10 @@ Signals use M1 to M7. The static drop is taken at the functional workload's
 power plus 3 mW on each macro, with the block fed from the chip's bumps on its
 M9 straps, and must stay within 3% on each rail. We expected the worst drop
 at the macro ends, where the macros draw 24 mW of the block's roughly 60 mW.
-The maps of runs R2 and R3 (``runs/ir_drop.png`` is R3's, ``make ir-map``)
-put it in the spine instead, in the south half of the die between the bump
-feeds, where the datapath units are densest (R3: VDD 9.9 mV at (165.6,
-22.4) um, VSS 9.65 mV at (156.8, 32.9) um).
+The map of run R8 (``runs/ir_drop.png``, ``make ir-map``) puts it in the
+spine instead, in the south half of the die between the bump feeds, where the
+datapath units are densest (VDD 9.89 mV at (182.0, 12.7) um, VSS 9.45 mV at
+(181.6, 42.7) um).
 
 Bump feed
 ~~~~~~~~~

@@ -480,8 +480,8 @@ and ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-R5 and R6: the status mend, release 1.1
----------------------------------------
+R5 to R7: the status mend
+-------------------------
 
 Commit 860c99d mends two faults of the status path in ``pass_sequencer``
 (``busy`` counted the cycle in which the first level is loaded, and a core
@@ -620,3 +620,74 @@ What went unchecked in R7: no build of c894774 started from an empty build
 folder, DRC ran on the command's sample of windows, the macros are black
 boxes with a typical-only timing model, and the corners share one set of
 extraction rules.
+
+R8: release 1.1 from a clean checkout
+-------------------------------------
+
+R7 did not count as sign-off, because its checkpoints through detailed
+route came from R5's and R6's build folders. R8 is ``make signoff`` of
+commit 5224bb9 in a fresh clone with no ``build/``, where ``build`` was
+linked to an empty folder. Between c894774 and 5224bb9 only documents and
+records changed. The machine had 15 cores, 47 GB and 32 GB of swap, and
+nothing else ran on it during detailed route.
+
+=========================  =========  ====================
+Stage                      R8         Peak memory
+=========================  =========  ====================
+synthesis                  129 s      0.5 GB
+floorplan to detail place  273 s      1.9 GB
+clock tree                 625 s      2.8 GB
+global route               927 s      4.4 GB
+detailed route             3,414 s    43.6 GB (10 threads)
+ECO                        621 s      22.2 GB
+finish and GDS             236 s      5.1 GB
+sign-off run               2,315 s    (14 jobs)
+own checks                 624 s
+=========================  =========  ====================
+
+``make signoff`` took 9,166 s and ended::
+
+    PASS  routing      6 of 6 items passed, 2313 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rgbd_odometry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  scan_shift
+    PASS  xcheck
+    PASS  vt_and_utilization
+    PASS  clock_tree
+
+``make digests`` gave every checkpoint of R8, from ``1_synth.v`` to
+``final.odb``, the same digest as R7's (``digests_R8.txt``). The two GDS
+files differ in their library and structure dates only: read record by
+record with the dates of BGNLIB and BGNSTR set aside, both hold the same
+22,171,969 records (a short Python reading, not part of the repository).
+Every figure in sign-off's ``report.json`` equals R7's but for run times
+and folder names, and so does every figure of the four own checks' logs.
+The bench took 39.1 s in all (R7 26.4 s), with the other checks sharing
+the 14 jobs. ``--record`` rewrote ``signoff.csv`` with the same content.
+The ECO round again rerouted the two nets of the route check::
+
+    ECO check: 3 violations on rerouted nets, of 164 markers in the box; 2 nets to route again
+    ECO check: 0 violations on rerouted nets, of 28 markers in the box; 0 nets to route again
+
+The layout picture (``layout.png``) is drawn from R8's ``final.odb`` with
+``make picture PICTURE_DB=build/rgbd_odometry/final.odb``, and the drop map
+(``ir_drop.png``) by ``make ir-map`` from R8's node voltages.
+
+``make release`` then ran on R8's layout in the same clone and compared its
+figures with the record. It took 2,139 s at 14 jobs and ended::
+
+    PASS  routing      6 of 6 items passed, 2127 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rgbd_odometry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside it, ``make views views-check THREADS=2`` wrote the views from R8's
+database in 1,265 s. Every view file equals R7's but for the dates in the
+GDS and the SPEF, and each SPEF equals sign-off's extraction of its corner
+once the date line is removed. The view checks pass, and the model check
+fails on the 54 ``scan_out`` arcs only, worst 11.9 ps at FF on
+``scan_out[3]``, as on R7 (``doc/integration.rst``).
+
+What went unchecked in R8: DRC ran on the command's sample of windows, the
+macros are black boxes with a typical-only timing model, and the corners
+share one set of extraction rules.
